@@ -134,6 +134,17 @@ The block releases a symbol on the first strobe sampled after the edge that
 took the symbol's last sample (in MIMO, the later of both chains' last
 samples).
 
+Ready at rest. Outside a symbol ``cell<N>_ready`` is low: the block samples
+a waiting cell's first flag before it takes the cell, and then raises ready
+only for data carriers. While no fill has taken its first sample,
+``ifft<N>_ready`` is low until ``ifft<N>_valid`` is offered. With valid first
+sampled high at edge t, ready rises at edge t (the sample is taken at t + 1)
+on a chain whose clock runs, and at edge t + 1 (taken at t + 2) on a chain
+at rest. Senders must therefore offer valid without waiting for ready, as
+the valid/ready rule asks. Within a fill ready stays high but for the skid
+rule in the specification. These edges come before a symbol's first cell or
+sample and change neither L nor D.
+
 Registers
 ---------
 

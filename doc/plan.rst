@@ -58,6 +58,51 @@ Every SRAM, clock gate and synchronizer stands behind a wrapper:
 ``sram_2048x64``, ``sram_1024x64``, ``clock_gate`` (sg13g2_slgcp_1),
 ``sync_cell`` and ``reset_sync``.
 
+Size. The requirement's 31,000 cells was an estimate built on lanes of
+about 4,200 cells. The lanes measure 6,800 to 6,900 (the multiplier, the
+power and peak search and their pipeline registers), so the design measures
+52,595 logic cells at ``LANES`` = 2 (synthesis at the frozen outline, the
+idle-state RTL, ``make synth``). ``LANES`` stays 2, because the full load of
+MIMO with 16 passes needs the 4,200-cycle pass. Counts by unit, both chains
+together, buffers and ties aside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - ``tr_lane``, four
+     - 27,426
+     - 2,864
+   * - ``correction_unit``, two
+     - 6,835
+     - 706
+   * - ``symbol_buffer``, two
+     - 5,628
+     - 1,690
+   * - ``pilot_inserter``, two
+     - 3,926
+     - 721
+   * - ``kernel_store``, two
+     - 2,908
+     - 942
+   * - ``pass_controller``, two
+     - 2,475
+     - 638
+   * - ``config_sync``, ``core_regs``, ``config_regs``, ``axi_lite_slave``
+     - 2,501
+     - 725
+   * - chain gate control, top, gates and synchronizers
+     - 896
+     - 13
+   * - total
+     - 52,595
+     - 8,299
+
+Synthesis adds 4,709 buffers, and the tree and repairs add the rest of the
+66,000 placed cells.
+
 Number formats and rounding
 ---------------------------
 
@@ -567,7 +612,7 @@ Clock, power and test structure
 * The core clock enters from the north gap. SRAM clock pins are clocked
   about 0.5 ns ahead of the registers around them, which gains setup on the
   read path and hold on the write path.
-* Clock gates form three levels: one per chain near the root of its tree,
+* Clock gates form three levels: one per chain at the root of its tree,
   one per unit and per lane, and register-bank gates inferred by synthesis.
   Each lane's run enable is registered next to its gate one cycle ahead. At
   least 90 % of flops sit behind a gate.
@@ -580,6 +625,101 @@ Clock, power and test structure
   chains are balanced to within one flop and hold at most 1,000 flops each
   (8,295 flops in all at the first synthesis, so 975 a core chain). No chain
   crosses a clock domain or ends on a synchronizer's first stage.
+
+Idle state and wake-up
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first routed, extracted run (run record ``signoff-clean-1``) read idle
+at 15.7 % of full load: each enabled chain kept its chain gate open while it
+waited for cells, so the chain's whole tree (2.0 mW of the 6.2 mW) and about
+1,000 flops (pilot inserter and sequencer, buffer port and skid) were
+clocked with no symbol. The chain gate now follows work, not the enable.
+
+* Levels. ``u_chain_gate`` in each chain gates every flop of the chain
+  (inserter, sequencer, buffer, kernel store, lanes, pass controller,
+  correction unit) and the unit gates below it. The register side sits
+  behind ``u_core_gate`` (core domain) and ``u_fabric_gate`` (fabric
+  domain), as before. At rest only these stay clocked on ``core_clk``: the
+  three flops of each chain's gate control (``chain_enable`` and the two
+  bits of ``rest_count``), the strobe and reset-synchronizer flops, and the
+  clock gates themselves.
+* Demand. A chain's clock runs while any of these holds: an enabled chain
+  (``cfg_landed`` and the inserter's applied enable, a configuration level)
+  sees ``cell<N>_valid`` or ``ifft<N>_valid`` high at its pin; the inserter
+  has a symbol, a carrier in its pipeline, output or skid register, a cell
+  handshake in flight (``cell<N>_ready``, the registered valid of an
+  enabled chain, a held cell), an error pulse, or a set to take at once or
+  to clear; the buffer holds or fills a symbol, has its port ready or a
+  sample in its pin or skid registers, discards after a missing last, has a
+  drain stage, an output or spare register valid, or its own gate open; the
+  pass controller has a symbol or a release in hand; a kernel access
+  (``k_req``, ``k_ack``) or a ``kernel_load`` change is in flight; chain 1
+  is disabled and chain 0 takes a set (the follow pulse comes one edge
+  later) or chain 0's subframe count differs from chain 1's.
+* Enable. With ``demand`` the OR of these terms, sampled at every edge of
+  ``core_clk``::
+
+      chain_enable <= demand | (rest_count != 0)
+      rest_count   <= demand ? 3 : max(rest_count - 1, 0)
+
+  ``chain_enable`` drives the gate directly. Demand seen at edge t opens
+  edge t + 1, and the last edge that demand opened is followed by three
+  more, so that delayed flags and one-cycle pulses settle before the clock
+  stops. A unit gate below the chain gate closes within those edges, so
+  every unit restarts in the state it has on a running chain with no work.
+* Register side at rest. The crossings' synchronizers run on the free
+  ``core_clk`` and ``fabric_clk``. A request seen by a synchronizer opens
+  ``u_core_gate`` (or ``u_fabric_gate``) combinationally, and the AXI
+  valid pins open ``u_fabric_gate``. A kernel access then reaches the chain
+  as the level ``k_req`` from the register side, held until the chain's
+  ``k_ack``, and core status reads need no chain clock.
+* Ports at rest. ``cell<N>_ready`` is already low outside a symbol (the
+  inserter reads a waiting cell's first flag before it takes a cell).
+  ``ifft<N>_ready`` is now low while no fill has taken its first sample,
+  and rises only for an offered sample. So nothing that is offered can be
+  taken while the chain clock is stopped.
+* Wake on a cell. The cell is first sampled high at edge t by the demand
+  register, the chain clock runs from edge t + 1, the pin registers take the
+  waiting cell's first flag there, and the symbol starts as it would on a
+  running chain, one edge later. L counts from the edge that accepts the
+  cell, and no cell is accepted before the chain runs, so L = 4 holds for
+  the first cell after any idle time. Cells that wait without their first
+  flag after a reset or a set change are dropped as before, one at a time,
+  and the chain rests again once none is offered.
+* Wake on an IFFT sample. With ``ifft<N>_valid`` first sampled high at edge
+  t, ``ifft<N>_ready`` rises at edge t + 1 and the sample is taken at
+  t + 2 (on a running chain at t and t + 1). The fill then runs at one
+  sample a cycle as before; the two edges come before the fill's first
+  sample and change no fixed figure.
+* Wake on a strobe. A strobe with no arrived symbol does nothing, and a chain
+  with an arrived symbol holds it (the buffer is full) and so never stops
+  until the drain has read the last word and its last sample has left the
+  output register. The strobe therefore always finds
+  a running chain when it matters, and D counts as before. In MIMO,
+  ``fill_done`` of the partner is a level, not a pulse.
+* Wake on an AXI access. Register reads and writes are served by the
+  register side, which has its own gate, and need no chain clock. A kernel
+  access raises ``k_req`` through the crossing, which wakes the chain until
+  ``k_ack`` has returned. A committed set wakes a chain that takes it at
+  once (disabled chain 0) or that follows (chain 1, on chain 0's take); an
+  enabled chain takes its set with the first cell of subframe S, which the
+  cell wakes.
+* Reset. ``chain_enable`` resets to 1 and ``rest_count`` to 3, so the chain
+  is clocked through and after its reset until the demand falls.
+* Scan. ``scan_en`` opens every gate in shift. In capture the gates work as
+  in function.
+* Timing of the enables. The chain gate's enable comes from a flop next to
+  the gate, so it reaches the gate early in the cycle at the slow corner.
+  The pin terms of the demand (``cell<N>_valid``, ``ifft<N>_valid``) end at
+  that flop's D pin within the input budget, not at the gate.
+* Place. The two chain gates sit at the root of ``core_clk``'s tree, so the
+  tree below each one stops at rest and only the short tree from the clock
+  pin to the gates and the few free flops keeps toggling. The tree builder
+  balances the free flops with the gated ones, so the demand flop is timed
+  like any port register.
+* Idle power is measured with both chains enabled and their set landed, no
+  cell or IFFT sample offered, one strobe in the window and no AXI access
+  (bench run ``idle``), at the typical corner.
 
 Budgets
 -------
@@ -600,7 +740,8 @@ Budgets
    * - cross-die transit
      - about 3.8 mm, registered at both ends, one cycle
    * - cells
-     - 31,000 planned, 62,000 ceiling
+     - 52,595 measured (31,000 in the requirement's estimate), 62,000
+       ceiling
    * - static IR drop
      - 3 % of each rail
    * - power
