@@ -22,13 +22,16 @@ foreach inst [[block] getInsts] {
 }
 
 # OUTLINE
-# Core twice as wide as high at the starting utilization, on whole sites and rows.
-set utilization 0.52
+# The outline was fixed at RTL freeze (commit 0bbd574): the standard cells with their scan twins
+# (980,161 um2) and the macros (3,022,319 um2) over a core twice as wide as high at 52 % starting
+# utilization, rounded up to whole rows and sites. It stays at these figures whatever a later
+# synthesis gives, so a change of the RTL moves the utilization and not the die.
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / 2.0) / $row_height) * $row_height}]
-set core_width [expr {ceil(2.0 * $core_height / $site_width) * $site_width}]
+set core_rows 520
+set core_sites 8190
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -51,6 +54,7 @@ set lines [list \
   [format "cells with scan twins  %12.1f um2" $cell_area] \
   [format "macros                 %12.1f um2" $macro_area] \
   [format "core                   %8.2f x %8.2f um" $core_width $core_height] \
+  [format "die                    %8.2f x %8.2f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]] \
   [format "utilization            %8.2f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]]
 set summary [open $build/reports/floorplan.txt w]
 puts $summary [join $lines \n]

@@ -25,6 +25,11 @@ set core_y1 [um [$core yMax]]
 set width [expr {$core_x1 - $core_x0}]
 set height [expr {$core_y1 - $core_y0}]
 judge [near [expr {$width / $height}] 2.0 0.02] [format "core %.2f x %.2f um, aspect %.3f (2 wanted)" $width $height [expr {$width / $height}]]
+# The outline frozen at RTL freeze: core 3,931.2 x 1,965.6 um, die 7,856,410 um2.
+set die [$block getDieArea]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+judge [expr {[near $width 3931.2 0.01] && [near $height 1965.6 0.01]}] [format "core is the frozen outline 3931.20 x 1965.60 um"]
+judge [expr {$die_area >= 7780000 && $die_area <= 7900000}] [format "die %.0f um2 (7,780,000 to 7,900,000 wanted)" $die_area]
 
 set cell_area 0.0
 set macro_area 0.0
@@ -43,7 +48,8 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
 if {$placed} {
   judge [expr {$utilization <= 60.0}] [format "placed utilization %.2f %% (60 at most before the tree)" $utilization]
 } else {
-  judge [near $utilization 52.0 0.5] [format "starting utilization with scan flops %.2f %% (52 wanted)" $utilization]
+  # 52 % at freeze; a later RTL change moves it, and 60 % leaves room for the tree and repairs.
+  judge [expr {$utilization <= 60.0}] [format "starting utilization with scan flops %.2f %% (52 at freeze, 60 at most)" $utilization]
 }
 
 # MACROS
