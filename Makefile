@@ -17,7 +17,7 @@ export BUILD_DIR := $(BUILD)
 export ROUTER_THREADS := 8
 
 .PHONY: all synth floorplan place route gds views signoff signoff-timing signoff-function test cases macro-paths report picture ci-flow \
-        equivalence early check-floorplan check-floorplan-fails copy-picture clean FORCE
+        equivalence early check-floorplan check-floorplan-fails check-views check-views-fails copy-picture clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/reports/%.sum $(BUILD)/views/%.sum
 
@@ -25,10 +25,11 @@ all: place
 
 # CONTENT DIGESTS
 # A stage depends on a digest of its inputs' content, which is rewritten only when that content
-# changes, so editing a file back and forth or touching it redoes nothing.
+# changes, so editing a file back and forth or touching it redoes nothing. Only the content counts,
+# not the path, so a build folder elsewhere keeps its digests.
 define digest
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^) | cut -c1-64; echo '$(strip $(1))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -99,22 +100,93 @@ $(BUILD)/$(DESIGN).gds: $(BUILD)/gds.sum
 	@tail -6 $(BUILD)/logs/gds.log
 
 # HAND-OFF VIEWS
-# The LEF abstract and one Liberty view per corner, each corner in a session of its own.
+# What the chip needs of the block, from the final database: GDS, LEF abstract, netlists with and
+# without supplies, SPEF at three RC corners, one SDC per mode, and one Liberty view per corner,
+# each written in a session of its own with only that corner loaded. The views are then checked
+# against each other and against the GDS.
+VIEWS := $(BUILD)/views
+VIEW_MODES := func shift
+RC_CORNERS := min typ max
 VIEW_CORNERS := slow typ fast
-views: $(BUILD)/views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
+RC_REFERENCE := $(PLATFORM_DIR)/rcx_patterns.rules
+KIT_RC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+CHECK_VIEWS := $(PYTHON_EXE) scripts/check_views.py
+VIEW_FILES := $(BUILD)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v \
+  $(foreach rc,$(RC_CORNERS),$(VIEWS)/$(DESIGN)_$(rc).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 
-$(BUILD)/views/%.sum: $(BUILD)/final.odb flow/views.tcl flow/load.tcl $(SDC_FILES) $(HOOKS) FORCE
+views: $(VIEW_FILES)
+	$(CHECK_VIEWS) $(VIEWS) $(BUILD)/$(DESIGN).gds
+
+define view
+	STAGE=views_$(1) VIEW=$(1) INPUT_DB=$(BUILD)/final.odb $(2) \
+	  $(PNR) -log $(BUILD)/logs/views_$(1).log flow/views.tcl > /dev/null \
+	  || { tail -30 $(BUILD)/logs/views_$(1).log; exit 1; }
+endef
+
+# Abstract and netlists
+$(VIEWS)/abstract.sum: $(BUILD)/final.odb flow/views.tcl flow/load.tcl FORCE
 	$(call digest,$(PLATFORM_DIR))
 
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/views/%.sum
-	STAGE=views_$* VIEW=$* INPUT_DB=$(BUILD)/final.odb SDC=$(SDC_FUNC) \
-	  $(PNR) -log $(BUILD)/logs/views_$*.log flow/views.tcl > /dev/null \
-	  || { tail -30 $(BUILD)/logs/views_$*.log; exit 1; }
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v &: $(VIEWS)/abstract.sum
+	$(call view,abstract)
 
-$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/lef.sum
-	STAGE=views_lef VIEW=lef INPUT_DB=$(BUILD)/final.odb SDC=$(SDC_FUNC) \
-	  $(PNR) -log $(BUILD)/logs/views_lef.log flow/views.tcl > /dev/null \
-	  || { tail -30 $(BUILD)/logs/views_lef.log; exit 1; }
+# RC corners
+# Typical uses the platform's reference rules, as the final stage does. Minimum and maximum scale
+# those rules by the kit's own corner tables, which is an estimate (see the integration notes).
+$(VIEWS)/rc_%.sum: $(BUILD)/final.odb flow/views.tcl flow/load.tcl flow/rc_corner.py $(RC_REFERENCE) \
+    $(foreach rc,nom min max,$(KIT_RC)/ihp-sg13g2.$(rc).magic.rules) FORCE
+	$(call digest,$(PLATFORM_DIR))
+
+$(VIEWS)/$(DESIGN)_typ.spef: $(VIEWS)/rc_typ.sum
+	$(call view,rc_typ,RC_RULES=$(RC_REFERENCE))
+
+$(VIEWS)/$(DESIGN)_min.spef $(VIEWS)/$(DESIGN)_max.spef: $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/rc_%.sum
+	python3 flow/rc_corner.py $(RC_REFERENCE) $(KIT_RC)/ihp-sg13g2.nom.magic.rules \
+	  $(KIT_RC)/ihp-sg13g2.$*.magic.rules $(VIEWS)/rc_$*.rules
+	$(call view,rc_$*,RC_RULES=$(VIEWS)/rc_$*.rules)
+
+# Constraints of each mode, with every figure resolved
+$(VIEWS)/sdc_%.sum: $(BUILD)/final.odb flow/views.tcl flow/load.tcl $(SDC_FILES) $(VIEWS)/$(DESIGN)_typ.spef FORCE
+	$(call digest,$(PLATFORM_DIR))
+
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc): $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/sdc_%.sum
+	$(call view,sdc_$*,SDC=constraints/$*.sdc SPEF=$(VIEWS)/$(DESIGN)_typ.spef)
+
+$(VIEWS)/$(DESIGN)_func_undriven.sdc: $(VIEWS)/$(DESIGN)_func.sdc
+	grep -v "^set_driving_cell" $< > $@
+
+# Timing views: slow with maximum RC, typical with typical, fast with minimum
+define timing_view
+$(VIEWS)/$(1).sum: $(BUILD)/final.odb flow/views.tcl flow/load.tcl $(VIEWS)/$(DESIGN)_func_undriven.sdc \
+    $(VIEWS)/$(DESIGN)_$(2).spef FORCE
+	$$(call digest,$(PLATFORM_DIR))
+
+$(VIEWS)/$(DESIGN)_$(1).lib: $(VIEWS)/$(1).sum
+	$$(call view,$(1),SDC=$(VIEWS)/$(DESIGN)_func_undriven.sdc SPEF=$(VIEWS)/$(DESIGN)_$(2).spef)
+endef
+
+$(eval $(call timing_view,slow,max))
+$(eval $(call timing_view,typ,typ))
+$(eval $(call timing_view,fast,min))
+
+# View checks
+check-views:
+	$(CHECK_VIEWS) $(VIEWS) $(BUILD)/$(DESIGN).gds
+
+# The check must reject a copy of the views with one pin on another layer in the LEF, an output
+# turned into an input in the slow Liberty view, and no shift-mode SDC.
+check-views-fails: $(VIEW_FILES)
+	rm -rf $(BUILD)/views_damaged && mkdir -p $(BUILD)/views_damaged
+	for file in $(filter-out %.gds %_shift.sdc,$(VIEW_FILES)) $(VIEWS)/$(DESIGN)_func_undriven.sdc; do \
+	  ln -s $$(realpath $$file) $(BUILD)/views_damaged/; done
+	sed "/^  PIN symbol_strobe$$/,/^  END symbol_strobe$$/s/LAYER Metal2 ;/LAYER Metal4 ;/" $(VIEWS)/$(DESIGN).lef \
+	  > $(BUILD)/views_damaged/$(DESIGN).lef.new && mv -f $(BUILD)/views_damaged/$(DESIGN).lef.new $(BUILD)/views_damaged/$(DESIGN).lef
+	sed '/pin("carrier0_last")/,/direction/s/direction : output/direction : input/' $(VIEWS)/$(DESIGN)_slow.lib \
+	  > $(BUILD)/views_damaged/$(DESIGN)_slow.lib.new && mv -f $(BUILD)/views_damaged/$(DESIGN)_slow.lib.new $(BUILD)/views_damaged/$(DESIGN)_slow.lib
+	$(CHECK_VIEWS) $(BUILD)/views_damaged $(BUILD)/$(DESIGN).gds | grep "^FAIL\|^CHECK"; \
+	  test $${PIPESTATUS[0]} -ne 0
 
 # TIMING AT PLACEMENT
 report: $(BUILD)/reports/timing_func.txt $(BUILD)/reports/timing_shift.txt

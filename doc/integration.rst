@@ -67,3 +67,210 @@ Physical
   reset and strobe north, fabric clock and reset, AXI4-Lite and scan south.
 * The static IR-drop limit of 3 % per rail is shared between the block and
   the chip grid, since their drops add.
+
+Hand-off views
+--------------
+
+``make views`` writes the block's views from the final database and then
+checks them against each other and against the GDS. It depends on
+``make gds``. The GDS stays in ``build/seabed_ofdm/``, and every other view
+is written to ``build/seabed_ofdm/views/``. From a routed database the whole
+set takes under a minute, most of it in the GDS merge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``seabed_ofdm.gds``
+     - Top cell ``seabed_ofdm`` with the kit's cell and SRAM layouts. Pin
+       shapes are on datatype 2 of their metal and labels on datatype 25.
+       There is no metal fill.
+   * - LEF abstract
+     - ``seabed_ofdm.lef``
+     - A block of 3951.36 um by 1988.28 um. The 401 signal pins lie on their
+       edges, 84 on Metal2, 256 on Metal3 and 61 on Metal4, with their
+       antenna areas. VDD and VSS are pins with USE POWER and USE GROUND, of
+       52 TopMetal1 straps each. Obstructions cover the whole die on Metal1 to
+       Metal5.
+   * - Netlist
+     - ``seabed_ofdm.v``
+     - The final flat netlist of 66,176 cells and the eight SRAMs, without
+       fill cells and without supplies.
+   * - Power-aware netlist
+     - ``seabed_ofdm_pg.v``
+     - The same netlist with the ports VDD and VSS and every supply pin
+       connected. The SRAMs' ``VDDARRAY!`` is on VDD.
+   * - SPEF
+     - ``seabed_ofdm_min.spef``, ``seabed_ofdm_typ.spef``,
+       ``seabed_ofdm_max.spef``
+     - Parasitics of all 66,906 signal nets at the minimum, typical and
+       maximum RC corner.
+   * - Liberty
+     - ``seabed_ofdm_slow.lib``, ``seabed_ofdm_typ.lib``,
+       ``seabed_ofdm_fast.lib``
+     - One cell per corner in functional mode: setup and hold at the inputs,
+       clock-to-output arcs through the block's clock tree, pin loads and
+       limits.
+   * - SDC
+     - ``seabed_ofdm_func.sdc``, ``seabed_ofdm_shift.sdc``
+     - The constraints of each mode with every figure resolved.
+
+The abstract as the router writes it also blocks TopMetal1 over the whole
+die, where the supply straps are the only shapes. We take that obstruction
+out, so that the straps stay reachable as pins.
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view is written in a session of its own with only its corner
+loaded. With several corners in one session, the fast view would take the
+slow corner's clock-to-output and hide hold misses at the chip. The views are
+written from ``seabed_ofdm_func_undriven.sdc``, which is the functional SDC
+less its ``set_driving_cell`` lines. A driving cell on the clock port would
+otherwise be counted into every arc, and the chip's own drivers come on top.
+
+========= ============== ============== =========
+View      Cells          SRAMs          RC corner
+========= ============== ============== =========
+slow      1.08 V, 125 C  1.08 V, 125 C  max
+typ       1.20 V, 25 C   1.20 V, 25 C   typ
+fast      1.32 V, -40 C  1.32 V, -55 C  min
+========= ============== ============== =========
+
+The slow view takes the maximum RC and the fast view the minimum, so that
+late paths are judged at their slowest and hold at its fastest. The SRAMs
+have no fast view at -40 C, and their -55 C view is used.
+
+The views cover the functional mode only. ``scan_en`` and ``scan_mode`` are
+held low there, so they have no arcs, and shift must be timed at the chip on
+the netlist with the SPEF and the shift SDC. The timing model leaves out the
+exceptions between ``core_clk`` and ``fabric_clk``. No path from or to a
+port crosses between the two clocks, which the consistency check confirms,
+so no arc is changed by it.
+
+RC corners
+~~~~~~~~~~
+
+The typical SPEF uses the platform's extraction rules, which IHP made with a
+reference extractor, and is the same extraction as the final stage's. The
+platform has no rules for other corners. The kit has minimum, nominal and
+maximum rules made with open tools (``libs.tech/librelane/openrcx``), but on
+this layout their nominal gives 1,532 pF of net capacitance against 604 pF
+from the reference rules, so they cannot be used as they are. Instead,
+``flow/rc_corner.py`` scales the reference rules row by row by the ratio of
+the kit's corner table to its nominal table. Coupling and fringe take the
+same ratio, that of the row's total, because the two rule sets split a row's
+capacitance differently.
+
+========= ================= =================
+Corner    Net capacitance   Net resistance
+========= ================= =================
+min       534.9 pF (-11 %)  2.50 Mohm (-11 %)
+typ       603.8 pF          2.81 Mohm
+max       673.6 pF (+12 %)  3.11 Mohm (+11 %)
+========= ================= =================
+
+The minimum and maximum SPEF therefore rest on an estimate: their spread
+comes from the open tables and not from corners of the reference extractor.
+The slow and fast Liberty views inherit that estimate. No SPEF counts the
+metal fill that the chip adds.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC is written by the router's ``write_sdc`` after it reads
+``constraints/func.sdc`` or ``constraints/shift.sdc`` as the final stage
+does, with the typical parasitics and the slow and fast corners loaded. The
+written file sources nothing and names no path. The driving cells name
+``sg13g2_buf_2`` without a library, so that the library of any corner
+resolves them.
+
+=================================== ========================= ===============
+Constraint                          func                      shift
+=================================== ========================= ===============
+``core_clk``, ``fabric_clk`` period 11.764 ns, 23.529 ns      40 ns, 40 ns
+``scan_en``, ``scan_mode``          0 (case analysis)         1
+crossings each way                  max delay 11.764 ns,      max delay 40 ns,
+                                    no hold                   no hold
+``core_rst_n``, ``fabric_rst_n``    max delay of their own    max delay 40 ns,
+                                    period, no hold           no hold
+=================================== ========================= ===============
+
+Both modes also hold propagated clocks, a setup uncertainty of 0.35 ns on
+``core_clk`` and 0.70 ns on ``fabric_clk``, 0.05 ns for hold, derates of 0.95
+and 1.05, input and output delays for max and min on every other port, the
+output loads and the SRAM output capacitance limit. The port budgets count
+from the clock pin of one register for each clock, the one nearest the
+domain's mean clock arrival, given by ``-reference_pin``. The chip's timer
+must support that option.
+
+Consistency check
+~~~~~~~~~~~~~~~~~
+
+``scripts/check_views.py`` is run by ``make views`` and on its own by
+``make check-views``. It prints PASS or FAIL for each item, and exits 1 on
+any failure, a missing view, or an item that cannot run. It checks that:
+
+* every view is present and not empty,
+* the netlist is one flat module, and the power-aware netlist has the same
+  ports and instances with VDD and VSS added, every instance joined to both,
+* the GDS has one top cell, every placed master has a layout (except the
+  SRAMs' empty placeholder cells that the platform allows), and the count of
+  each master, eight SRAMs among them, equals the netlist's,
+* the LEF has one macro, the netlist's pins and directions, VDD and VSS with
+  USE POWER and USE GROUND, the GDS die as its size, and obstructions over
+  the die on Metal1 to Metal5 only,
+* every LEF pin shape is a GDS pin shape on the same layer and place with
+  its label inside, and the GDS has no other pin shape,
+* signal pins lie on Metal2 to Metal5 at their group's edge (as under
+  Physical), and the supply pins only on TopMetal1,
+* each Liberty view has its library name, one cell, the netlist's pins,
+  directions and bus ranges, VDD and VSS, and its corner's voltage and
+  temperature, and every clock-to-output delay falls from slow to typical to
+  fast,
+* each SPEF has the design's ports, all three have the same nets, and
+  capacitance and resistance rise from minimum to typical to maximum,
+* each SDC names no path or environment variable and sources nothing, gives
+  no library on driving cells, and has the clocks, periods and case analysis
+  of its constraints, propagated clocks, a max and a min delay on every port
+  but the clocks, the resets and the ports under case analysis, and the
+  exceptions of ``constraints/crossings.sdc``,
+* the SDC without driving cells is the functional SDC less those lines,
+* each SDC reads in OpenSTA with nothing but the netlist, the three Liberty
+  views and the kit's typical Liberty, without an error or a warning,
+* in functional mode no path from or to a port crosses between the clocks.
+
+The port budgets are checked for presence, not for their values. On the
+final database all 22 items pass. ``make check-views-fails`` runs the check
+on a copy of the views with ``symbol_strobe`` moved to Metal4 in the LEF,
+``carrier0_last`` made an input in the slow view and the shift SDC removed.
+The check then fails six items, each of the three damages among them, and
+exits 1.
+
+What the chip must provide
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Supply. A TopMetal2 grid over the block, joined by TopVia2 to each of the
+  52 VDD and 52 VSS straps on TopMetal1. The straps are 2.2 um wide and
+  repeat every 75.6 um for each net. The drop limit above is shared.
+* Metal fill. The GDS has no fill on any layer, so the chip fills Activ,
+  GatPoly, Metal1 to Metal5 and both top metals over the block to the kit's
+  density rules.
+* Clocks. ``core_clk`` at 85 MHz and ``fabric_clk`` at 42.5 MHz in function,
+  both at 25 MHz in shift, with jitter within the SDC's uncertainties. The
+  Liberty views carry the block's own clock tree latency, which the chip's
+  tree must allow for.
+* Scan controls. ``scan_mode`` and ``scan_en`` low in function and both high
+  in shift. The tester drives ``scan_in[8:0]`` and reads ``scan_out[8:0]``
+  with the budgets of the shift SDC.
+* Reset sequencing. Each reset may be asserted at any time and in any order.
+  Its release passes a two-flop synchronizer in its own domain, so the
+  domain leaves reset on the second rising edge of its clock after the
+  release, and the clock must run for that. In scan mode the synchronizers
+  are bypassed and the pins reach the clears directly, so the tester releases
+  them within one shift period, as the shift SDC bounds.
+* The IFFT's ready rule. ``carrier<N>_ready`` must stay high from a symbol's
+  first carrier to its last, as described under Streams.
