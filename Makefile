@@ -235,7 +235,8 @@ define check_floorplan
 	  exit $${PIPESTATUS[0]}
 endef
 
-# The check must reject a layout with a macro turned and moved into its channel.
+# The check must reject a layout with a macro turned and moved into its channel and one port
+# register moved far from its pin.
 check-floorplan-fails: $(BUILD)/8_detail_place.def
 	scripts/spoil_floorplan.sh $< $(BUILD)/spoiled.def
 	STAGE=placed DEF=$(BUILD)/spoiled.def SYNCHRONIZERS=$(BUILD)/synth/synchronizers.txt \

@@ -600,8 +600,16 @@ fixed from the measured area at RTL freeze.
   and chain 1's in its south half.
 * Each macro's read data is captured within 50 um of its pins. The lanes sit
   under ``buf0`` and ``buf1``, the pilot inserter and the correction unit
-  under the kernel macros, the pass controller between the lanes, and the
-  IFFT and guard-interval port registers in the east strip.
+  under the kernel macros, and the pass controller between the lanes.
+* Every port register (a flop that takes an input or drives an output
+  through buffers alone) is set in the free rows nearest its pin before
+  global placement and stays there, so the boundary paths hold only the
+  pin's own wire and the long wire to the logic falls inside the cycle. The
+  cell registers sit at the west edge, the carrier, IFFT and guard-interval
+  registers at the east end of the east strip, and the AXI4-Lite registers
+  in the south gap. The floorplan check holds each within 100 um of its pin:
+  the AXI4-Lite registers fill rows of six in the 110 um gap between halos,
+  which reach about 90 um from the pins.
 * The north gap holds ``core_clk``, ``core_rst_n`` and ``symbol_strobe``.
   The south gap holds the fabric clock and reset, AXI4-Lite and scan pins.
   West and east pins enter the centre channel, chain 0 in its north half.

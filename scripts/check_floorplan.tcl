@@ -327,5 +327,113 @@ if {$placed} {
   judge [expr {$bad == 0 && $checked > 0}] "$checked synchronizer stages feed only their next stage ($bad do not)"
 }
 
+# PORT REGISTERS
+# A register that takes an input, or drives an output, through buffers, inverters or delay cells
+# alone lies within 100 um of its pin. Clock, reset and scan pins have none, and a register that
+# also captures another interface's port through logic is not counted. The register bus sets the
+# limit: its 109 registers share the 110 um between the halos of the south gap, six to a row, so
+# the last of 19 rows lies 81 um above the pins, and a register may sit up to 15 um to the side of
+# its pin. The other groups have longer edges of free rows.
+if {$placed} {
+  set limit 100.0
+  proc passes {inst} { regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName] }
+  proc is_flop {inst} { regexp {^sg13g2_s?df} [[$inst getMaster] getName] }
+  proc interface {port} { regsub {_.*} $port {} }
+  proc signal_pin {inst direction} {
+    foreach iterm [$inst getITerms] {
+      if {$direction eq "output" ? [$iterm isOutputSignal] : [$iterm isInputSignal]} { return $iterm }
+    }
+    return ""
+  }
+  proc ends_after {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[passes $inst]} {
+        set next [[signal_pin $inst output] getNet]
+        if {$next ne "NULL"} { lappend found {*}[ends_after $next] }
+      } else {
+        lappend found $iterm
+      }
+    }
+    return $found
+  }
+  proc start_before {net} {
+    set driver [driver_of $net]
+    while {$driver ne "" && [passes [$driver getInst]]} {
+      set net [[signal_pin [$driver getInst] input] getNet]
+      if {$net eq "NULL"} { return "" }
+      set driver [driver_of $net]
+    }
+    return $driver
+  }
+  proc ports_behind {net} {
+    set ports {}
+    set seen {}
+    set open [list $net]
+    while {[llength $open]} {
+      set open [lassign $open net]
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
+      set driver [driver_of $net]
+      if {$driver eq ""} continue
+      set inst [$driver getInst]
+      if {[is_flop $inst] || [[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend open [$iterm getNet] }
+      }
+    }
+    return $ports
+  }
+  proc centre {box} { list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] }
+
+  set buses {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set port [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match scan_* $port]} continue
+    set registers {}
+    if {[$bterm getIoType] eq "INPUT"} {
+      set ends [ends_after $net]
+      if {[lsearch -regexp [lmap iterm $ends { [$iterm getMTerm] getName }] {^(CLK|RESET_B|SET_B)$}] >= 0} continue
+      foreach iterm $ends {
+        if {[[$iterm getMTerm] getName] eq "D" && [is_flop [$iterm getInst]]} { lappend registers [$iterm getInst] }
+      }
+    } else {
+      set driver [start_before $net]
+      if {$driver ne "" && [is_flop [$driver getInst]]} { lappend registers [$driver getInst] }
+    }
+    set bus [regsub {\[\d+\]$} $port {}]
+    if {![dict exists $buses $bus]} { dict set buses $bus {ports 0 count 0 sum 0.0 farthest -1.0 worst ""} }
+    dict with buses $bus { incr ports }
+    lassign [centre [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]] pin_x pin_y
+    foreach register $registers {
+      set foreign [lmap other [ports_behind [[$register findITerm D] getNet]] {
+        if {[interface $other] eq [interface $port]} continue
+        set other
+      }]
+      if {[llength $foreign]} continue
+      lassign [centre [$register getBBox]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      dict with buses $bus {
+        incr count
+        set sum [expr {$sum + $distance}]
+        if {$distance > $farthest} { set farthest $distance; set worst [$register getName] }
+      }
+    }
+  }
+  set unregistered {}
+  foreach bus [lsort -dictionary [dict keys $buses]] {
+    dict with buses $bus {
+      if {$count == 0} { lappend unregistered $bus; continue }
+      judge [expr {$farthest <= $limit}] [format "%-15s %2d ports, %2d registers, mean %6.1f um, farthest %6.1f um from its pin (%.0f at most)%s" \
+        $bus $ports $count [expr {$sum / $count}] $farthest $limit [expr {$farthest > $limit ? " $worst" : ""}]]
+    }
+  }
+  judge [expr {[dict size $buses] > [llength $unregistered]}] "port groups without a pin register: $unregistered"
+}
+
 puts [expr {$failures ? "FLOORPLAN CHECK FAILED: $failures" : "FLOORPLAN CHECK PASSED"}]
 exit [expr {$failures ? 1 : 0}]
