@@ -56,6 +56,9 @@ CASES = [
          pilots=[(0, 4), (3, 1), (4, 2), (5, 3), (6, 4), (7, 1), (8, 2), (9, 3), (10, 4), (11, 1), (14, 2), (15, 3)],
          subframe=1, symbols=12, threshold=0xFFFF, step=256, limit=0, want=None, seed=110, carriers_only=True,
          purpose="the allowed patterns that no other case uses, one subframe each, carriers only"),
+    dict(name="wake", chains=3, pilots=[(1, 0), (2, 1)], subframe=1, symbols=2,
+         threshold=8750, step=272, limit=2, want=2, seed=112,
+         purpose="wake-up from the idle state, one subframe per symbol, symbol 1 on the set committed at rest"),
 ]
 
 
@@ -323,10 +326,10 @@ def readme(results):
         "strobe leaves k passes, for the k listed in ``passes_list.hex``.",
         "``pilots`` holds ``settings_next.hex``, the set that software commits",
         "during subframe 1 so that SP3_4 starts at the first symbol of",
-        "subframe 2 on both chains. ``regs`` holds a kernel pattern for load and",
-        "readback, with different words in the two windows. ``patterns`` holds only",
-        "cells and carriers, and ``pilot_list.hex`` with the PILOT value of each",
-        "subframe.",
+        "subframe 2 on both chains, and ``wake`` holds the SP4_2 set of its",
+        "symbol 1. ``regs`` holds a kernel pattern for load and readback, with",
+        "different words in the two windows. ``patterns`` holds only cells and",
+        "carriers, and ``pilot_list.hex`` with the PILOT value of each subframe.",
         "",
     ]
     return "\n".join(lines)
