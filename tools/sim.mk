@@ -6,7 +6,8 @@ SIM_RTL ?= $(sort $(wildcard rtl/*.v))
 SIM_TOP := seabed_ofdm_tb
 SIM_BENCH := tb/seabed_ofdm_tb.sv
 SIM_HEADERS := $(wildcard tb/*.svh)
-SIM_RUNS ?= workload siso4 idle latency strobe regs core_reset fabric_reset pilots errors mimo_align patterns
+SIM_RUNS ?= workload siso4 idle latency strobe regs core_reset fabric_reset pilots errors mimo_align patterns \
+            wake_together wake_alone wake_window wake_mimo wake_axi wake_reset
 SIM_PERIOD := 11.764
 SIM_JOBS ?= 4
 
