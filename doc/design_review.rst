@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, in three
 hunts: ordinary operation, limits with errors and mode changes, and budgets.
-A second reading of the plan added the R2 cases. Each row gives the failing
+A second reading of the plan added the R2 cases. The idle state, a change of
+the clock structure after RTL freeze, had its own reading (R3), which got
+only the requirements and the plan's section on clock, power and test
+structure. Each row gives the failing
 case, its severity, the fix now in the specification, and the bench run or
 layout run that covers it. Bench runs are named by their ``+test`` value.
 
@@ -139,3 +142,64 @@ layout run that covers it. Bench runs are named by their ``+test`` value.
      - A committed copy in the fabric domain, changed only by commit or a
        fabric reset, answers the core's request.
      - ``core_reset``
+   * - R3-1
+     - A kernel write or a commit while both chains rest: if the request
+       crossed into a synchronizer behind a stopped gate, no acknowledge
+       would come and the AXI4-Lite bus would hang; if it reached the
+       chain's demand flop raw, the enable could go metastable.
+     - serious
+     - The crossings' synchronizers run on the free clocks and open the
+       register side's gate. The chain sees a kernel access as the level
+       ``k_req`` from the register side, held until ``k_ack``. The plan now
+       says so. No RTL change.
+     - ``wake_axi``, ``regs``, sign-off crossings
+   * - R3-2
+     - The last released sample waits in the output register while
+       ``gi<N>_ready`` is low; a chain that stopped three edges after the
+       drain read its last word would repeat it.
+     - serious
+     - The buffer's demand holds every drain stage and the output and spare
+       registers; the plan lists them.
+     - ``latency`` (random ``gi`` ready), ``wake_window``
+   * - R3-3
+     - A unit's registered gate enable is stale when the chain clock
+       restarts, so the pin registers or ready would move one edge later
+       than the plan states.
+     - moderate
+     - The pin registers and the ready flops sit directly under the chain
+       gate, and every unit gate closes within the three rest edges, so a
+       unit restarts as on a running chain with no work. The plan states the
+       enable equation.
+     - ``wake_together``, ``wake_alone`` (first sample taken exactly two
+       edges after its offer at rest)
+   * - R3-4
+     - The demand flop at the tree root captures ``cell<N>_valid`` and
+       ``ifft<N>_valid`` about 1.5 ns earlier than the leaves, breaking the
+       skew limit at port registers and eating the input budget.
+     - moderate
+     - The tree builder balances the free flops with the gated ones (the
+       demand flop's arrival lies with the registers'), and the path is
+       timed with the port budgets.
+     - sign-off clocks (port skew) and slack
+   * - R3-5
+     - A reset of one domain alone while a toggle handshake is half done
+       could replay a kernel write.
+     - moderate
+     - The crossings are four-phase level handshakes with a settle time
+       after reset (Clocks, resets and modes); no change.
+     - ``core_reset``, ``fabric_reset``, ``wake_reset``
+   * - R3-6
+     - Free flops near the root launch into leaves about 1 ns later, a hold
+       risk at the fast corner.
+     - minor
+     - Balanced with the leaves by the tree builder, as R3-4.
+     - sign-off slack (hold at the fast corner)
+   * - R3-7
+     - Open points: the exact number of rest edges, what "inserter active"
+       means, which edge counts as arrival, the register side at rest, the
+       idle run's setting, and cells that wait without a first flag.
+     - minor
+     - The plan gives the enable equation, defines the demand terms as
+       configuration levels, keeps arrival at the last written sample (the
+       wake comes before a symbol's first sample), and defines the idle run.
+     - ``idle``, ``wake_window``, ``wake_reset``
