@@ -60,5 +60,5 @@ DEF=${DEF:+$power_dir/layout.def} SPEF=${SPEF:+$power_dir/parasitics.spef} POWER
   NETLIST=$power_dir/netlist.v SOURCE_NETLIST=$netlist openroad -threads "${THREADS:-4}" -no_splash -exit scripts/power_shares.tcl \
   > "$power_dir/power.log" 2>&1
 status=$?
-grep "^PASS\|^FAIL\|^corner\|^activity\|^run \|^idle\|^siso4\|^workload\|^Error" "$power_dir/power.log"
+grep "^PASS\|^FAIL\|^corner\|^activity\|^SRAM\|^run \|^idle\|^siso4\|^workload\|^Error" "$power_dir/power.log"
 exit $status
