@@ -1,0 +1,107 @@
+Seabed-OFDM power note
+======================
+
+Seabed-OFDM draws 39.3 mW in its standard cells at full load (MIMO, 16
+passes a symbol) and 23.5 mW more in its eight SRAMs, at the typical corner
+(1.20 V, 25 C) and 85 MHz. With no symbols it draws 0.26 mW, 0.7 % of full
+load, and SISO with four passes draws 24.4 %. The requirement allows 15 %
+and 40 %, standard cells only.
+
+How it is measured
+------------------
+
+We run the testbench on the final routed netlist (``make power-shares`` on
+``build/seabed_ofdm/seabed_ofdm.v`` with its SPEF and DEF) and take each
+run's switching activity over a window that the bench prints. The simulator
+runs without delays, with every register starting at 0. OpenROAD's power
+report then reads the activity with the extracted parasitics at the typical
+corner. The shares count the clock tree, the sequential and the
+combinational groups of the standard cells. SRAM power comes from the kit's
+typical SRAM model and is given apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench setting
+     - Window
+   * - ``idle``
+     - both chains enabled with their set landed, no cell or IFFT sample,
+       one strobe, no AXI access
+     - 20,000 cycles after configuration
+   * - ``siso4``
+     - chain 0 alone, four passes a symbol, cells and samples at full rate
+     - 206,000 cycles, strobe to strobe
+   * - ``workload``
+     - MIMO, 16 passes a symbol on both chains, at full rate
+     - 206,000 cycles, strobe to strobe
+
+Results
+-------
+
+Run ``idle-state`` (``runs/idle-state.rst``), 100 % of the cells' pins
+annotated in each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock tree mW
+     - Sequential mW
+     - Combinational mW
+     - Cells mW
+     - Share of full load
+     - SRAMs mW
+   * - idle
+     - 0.174
+     - 0.077
+     - 0.006
+     - 0.257
+     - 0.7 %
+     - 0.010
+   * - SISO, four passes
+     - 2.77
+     - 5.76
+     - 1.04
+     - 9.57
+     - 24.4 %
+     - 1.48
+   * - full load
+     - 9.49
+     - 22.60
+     - 7.20
+     - 39.29
+     - 100 %
+     - 23.50
+
+At full load the lanes take 15.1 mW, the two chain trees below their gates
+9.2 mW, the buffers 5.6 mW and the pilot inserters 2.7 mW
+(``make power-units``).
+
+Idle state
+----------
+
+Each chain's clock gate sits at the root of its tree and opens only while
+the chain has work (specification, Idle state and wake-up). With no symbols
+only the short tree from ``core_clk`` to the chain gates and about a dozen
+free flops toggle: the strobe and reset synchronizers, the crossing
+synchronizers and each chain's gate control. That is 0.17 mW of clock tree
+and 0.08 mW else. An offered cell or IFFT sample wakes the chain in one
+edge, and neither L nor D moves.
+
+Clock gating
+------------
+
+8,275 of 8,295 flops sit behind a clock gate, 99.76 % (``make
+gating-ratio``, run ``signoff-clean-1``), against the requirement's 90 %.
+The remaining flops are the free ones above.
+
+Estimates
+---------
+
+* The activity comes from a simulation without delays, so glitches in the
+  lanes' multipliers and adders are not counted. The combinational figure
+  at full load is low by the glitch power, which we did not measure.
+* SRAM power rests on the kit's typical model only, and is an estimate.
+* The figures are at the typical corner. Leakage, a small part here, rises
+  several times at the slow corner.
