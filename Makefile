@@ -16,7 +16,7 @@ export DESIGN PLATFORM_DIR
 export BUILD_DIR := $(BUILD)
 export ROUTER_THREADS := 8
 
-.PHONY: all synth floorplan place route gds views signoff signoff-timing signoff-function test cases macro-paths report picture ci-flow \
+.PHONY: all synth floorplan place route gds views signoff signoff-timing signoff-function test cases macro-paths report picture picture-routed ci-flow \
         equivalence early check-floorplan check-floorplan-fails check-views check-views-fails copy-picture clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/reports/%.sum $(BUILD)/views/%.sum
@@ -212,7 +212,19 @@ $(BUILD)/$(DESIGN).png: $(BUILD)/picture.sum
 	  > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 	convert $(BUILD)/picture_full.png -resize 1000x -colors 64 $@
 
-copy-picture: $(BUILD)/$(DESIGN).png
+# The routed layout with its wires, for the README.
+picture-routed: $(BUILD)/$(DESIGN)_routed.png
+
+$(BUILD)/picture_routed.sum: $(BUILD)/final.def flow/picture.tcl FORCE
+	$(call digest,$(PLATFORM_DIR))
+
+$(BUILD)/$(DESIGN)_routed.png: $(BUILD)/picture_routed.sum
+	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(BUILD)/final.def IMAGE=$(BUILD)/picture_routed_full.png WIRES=1 \
+	  openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl \
+	  > $(BUILD)/logs/picture_routed.log 2>&1 || { tail -20 $(BUILD)/logs/picture_routed.log; exit 1; }
+	convert $(BUILD)/picture_routed_full.png -resize 800x -colors 64 $@
+
+copy-picture: $(BUILD)/$(DESIGN)_routed.png
 	@mkdir -p doc
 	cp $< doc/layout.png
 

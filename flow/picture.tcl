@@ -6,7 +6,9 @@ foreach master {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bis
 }
 read_def $::env(INPUT_DEF)
 
-# Cells, macros, halos and pins; the supply grid and the wires would hide the rows. Standard cells
-# are drawn only above about a pixel, so the picture is drawn at 1 um a pixel and scaled down after.
+# Cells, macros, halos and pins, and on the routed layout its signal and clock wires too. The supply
+# grid would hide the rows. Standard cells are drawn only above about a pixel, so the picture is drawn
+# at 1 um a pixel and scaled down after.
+set wires [expr {[info exists ::env(WIRES)] && $::env(WIRES)}]
 save_image -width 4000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(IMAGE)
+  -display_option [list Nets/Signal $wires] -display_option [list Nets/Clock $wires] $::env(IMAGE)
