@@ -18,3 +18,4 @@ signoff-clean-1,signoff,1.921,0,0.055,0,0,4072826,66063
 idle-state,final,1.857,0,0.060,0,0,4072898,66184
 port-registers,final,1.903,0,0.052,0,0,4074105,66259
 signoff-timing-2,signoff,1.926,0,0.051,0,,4074105,66259
+signoff-layout-2,signoff,1.926,0,0.051,0,0,4074105,66259
