@@ -57,8 +57,12 @@ CASES = [
          subframe=1, symbols=12, threshold=0xFFFF, step=256, limit=0, want=None, seed=110, carriers_only=True,
          purpose="the allowed patterns that no other case uses, one subframe each, carriers only"),
     dict(name="wake", chains=3, pilots=[(1, 0), (2, 1)], subframe=1, symbols=2,
-         threshold=8750, step=272, limit=2, want=2, seed=112,
-         purpose="wake-up from the idle state, one subframe per symbol, symbol 1 on the set committed at rest"),
+         threshold=8750, step=272, limit=0, want=0, seed=112,
+         purpose="wake-up from the idle state with tone reservation off, one subframe per symbol, symbol 1 on the set "
+                 "committed at rest"),
+    dict(name="ten_passes", chains=3, pilots=[(1, 2)], subframe=2, symbols=2,
+         threshold=8050, step=272, limit=10, want=10, seed=113,
+         purpose="ten working passes on both chains, the most that fit a symbol with one lane"),
 ]
 
 

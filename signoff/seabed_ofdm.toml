@@ -153,6 +153,14 @@ scheme = "qualified"
 from = ["u_sync.reply_rdata", "u_sync.reply_error"]
 reason = "read data and the error flag are held by the core until the fabric, on its synchronized acknowledge, takes them into the response registers"
 
+# The six wake-up runs, on a second top built from the same bench
+[[extra_bench]]
+top = "seabed_ofdm_wake_tb"
+files = ["tb/seabed_ofdm_wake_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=wake_together", "+test=wake_alone", "+test=wake_window", "+test=wake_mimo", "+test=wake_axi",
+            "+test=wake_reset"]
+
 # Branches that no input sequence reaches
 [[coverage.exclude]]
 module = "correction_unit"
