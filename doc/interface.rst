@@ -308,6 +308,11 @@ Where requests meet
    * - access in the first fabric cycle after ``fabric_rst_n`` rises
      - not accepted until the reset synchronizer releases, then served
        normally; registers hold their defaults
+   * - fill that starts soon after ``fabric_rst_n`` rises
+     - the running tone-reservation settings apply if the fill's first
+       sample is taken before the tenth fabric edge after the rise, the
+       defaults if it is taken at the sixth core edge after that edge or
+       later
    * - core access in the first cycles after ``core_rst_n`` rises
      - SLVERR until the core-running level is seen by the fabric, then
        served

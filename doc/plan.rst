@@ -580,6 +580,16 @@ Fabric reset alone. The AXI4-Lite port accepts nothing while
 fabric domain sends its default set once, which the core applies by the
 rules above. The core keeps running on its current set until then.
 
+The default set leaves the fabric at the tenth fabric edge after
+``fabric_rst_n`` rises. Two edges release the reset synchronizer, and for
+the next seven the fabric waits with the core's acknowledge low, so that a
+late acknowledge of a transfer cut by the reset is never taken for the new
+one. The set lands at the core within five core edges after it leaves. A
+fill whose first sample is taken before that tenth fabric edge keeps the
+running tone-reservation settings, and one whose first sample is taken at
+the sixth core edge after it or later has the default settings. The core
+edges in between are left open.
+
 Floorplan
 ---------
 
