@@ -17,7 +17,7 @@ export BUILD_DIR := $(BUILD)
 export ROUTER_THREADS := 8
 
 .PHONY: all synth floorplan place route gds views signoff signoff-timing signoff-function test cases macro-paths report picture picture-routed ci-flow \
-        equivalence early check-floorplan check-floorplan-fails check-views check-views-fails copy-picture clean FORCE
+        equivalence early check-floorplan check-floorplan-fails check-views check-views-fails drc-extra copy-picture clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/reports/%.sum $(BUILD)/views/%.sum
 
@@ -272,6 +272,14 @@ signoff: $(BUILD)/$(DESIGN).gds views
 	    DEF=$(BUILD)/final.def || status=1; \
 	done; \
 	exit $$status
+
+# The kit's extra DRC rules, which a release of a block this size leaves out, on the final GDS. They
+# run on one core for over an hour, so this stays outside the CI and the whole run.
+drc-extra: $(BUILD)/$(DESIGN).gds
+	@mkdir -p build/signoff/extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN).toml > build/signoff/extra/$(DESIGN).toml
+	grep -q "^extra_rules = true$$" build/signoff/extra/$(DESIGN).toml
+	signoff run build/signoff/extra/$(DESIGN).toml --only drc -j 2 --out build/signoff/drc_extra
 
 signoff-timing: $(BUILD)/final.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only slack,electrical,clocks --out build/signoff/timing

@@ -8,7 +8,8 @@ the clock structure after RTL freeze, had its own reading (R3), which got
 only the requirements and the plan's section on clock, power and test
 structure. Each row gives the failing
 case, its severity, the fix now in the specification, and the bench run or
-layout run that covers it. Bench runs are named by their ``+test`` value.
+layout run that covers it. Bench runs are named by their ``+test`` value;
+the ``wake_*`` runs belong to the second bench top, ``seabed_ofdm_wake_tb``.
 
 .. list-table::
    :header-rows: 1
