@@ -1,7 +1,13 @@
 name,figure,value
+seabed_ofdm,bench_latency_cells,37278
+seabed_ofdm,bench_latency_max,4
+seabed_ofdm,bench_latency_min,4
 seabed_ofdm,bench_pass_cycles,4158
-seabed_ofdm,bench_power_from_ns,3.39981e+06
-seabed_ofdm,bench_power_to_ns,5.82319e+06
+seabed_ofdm,bench_power_from_ns,3.40001e+06
+seabed_ofdm,bench_power_to_ns,5.82339e+06
+seabed_ofdm,bench_release_checks,6
+seabed_ofdm,bench_release_delay_max,4224
+seabed_ofdm,bench_release_delay_min,4224
 seabed_ofdm,bench_symbol_cycles,82942
 seabed_ofdm,cell_area_um2,1.05179e+06
 seabed_ofdm,core_area_um2,7.72717e+06
