@@ -274,10 +274,12 @@ signoff: $(BUILD)/$(DESIGN).gds views
 	exit $$status
 
 # The kit's extra DRC rules, which a release of a block this size leaves out, on the final GDS. They
-# run on one core for over an hour, so this stays outside the CI and the whole run.
+# run on one core and had not finished after the default 180 minutes on this die, so the time-outs
+# are ten times the tool's own here, and the target stays outside the CI and the whole run.
 drc-extra: $(BUILD)/$(DESIGN).gds
 	@mkdir -p build/signoff/extra
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN).toml > build/signoff/extra/$(DESIGN).toml
+	{ echo "patience = 10"; sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN).toml; } \
+	  > build/signoff/extra/$(DESIGN).toml
 	grep -q "^extra_rules = true$$" build/signoff/extra/$(DESIGN).toml
 	signoff run build/signoff/extra/$(DESIGN).toml --only drc -j 2 --out build/signoff/drc_extra
 
