@@ -19,3 +19,4 @@ idle-state,final,1.857,0,0.060,0,0,4072898,66184
 port-registers,final,1.903,0,0.052,0,0,4074105,66259
 signoff-timing-2,signoff,1.926,0,0.051,0,,4074105,66259
 signoff-layout-2,signoff,1.926,0,0.051,0,0,4074105,66259
+release-1,signoff,1.926,0,0.051,0,0,4074105,66251
