@@ -97,7 +97,7 @@ set takes under a minute, most of it in the GDS merge.
        Metal5.
    * - Netlist
      - ``seabed_ofdm.v``
-     - The final flat netlist of 66,176 cells and the eight SRAMs, without
+     - The final flat netlist of 66,251 cells and the eight SRAMs, without
        fill cells and without supplies.
    * - Power-aware netlist
      - ``seabed_ofdm_pg.v``
@@ -106,7 +106,7 @@ set takes under a minute, most of it in the GDS merge.
    * - SPEF
      - ``seabed_ofdm_min.spef``, ``seabed_ofdm_typ.spef``,
        ``seabed_ofdm_max.spef``
-     - Parasitics of all 66,906 signal nets at the minimum, typical and
+     - Parasitics of all 66,982 signal nets at the minimum, typical and
        maximum RC corner.
    * - Liberty
      - ``seabed_ofdm_slow.lib``, ``seabed_ofdm_typ.lib``,
@@ -158,20 +158,24 @@ The typical SPEF uses the platform's extraction rules, which IHP made with a
 reference extractor, and is the same extraction as the final stage's. The
 platform has no rules for other corners. The kit has minimum, nominal and
 maximum rules made with open tools (``libs.tech/librelane/openrcx``), but on
-this layout their nominal gives 1,532 pF of net capacitance against 604 pF
-from the reference rules, so they cannot be used as they are. Instead,
+an earlier layout their nominal gave 1,532 pF of net capacitance against
+604 pF from the reference rules, so they cannot be used as they are. Instead,
 ``flow/rc_corner.py`` scales the reference rules row by row by the ratio of
 the kit's corner table to its nominal table. Coupling and fringe take the
 same ratio, that of the row's total, because the two rule sets split a row's
 capacitance differently.
 
-========= ================= =================
-Corner    Net capacitance   Net resistance
-========= ================= =================
-min       534.9 pF (-11 %)  2.50 Mohm (-11 %)
-typ       603.8 pF          2.81 Mohm
-max       673.6 pF (+12 %)  3.11 Mohm (+11 %)
-========= ================= =================
+========= ======================== ===============
+Corner    Net capacitance          Net resistance
+========= ======================== ===============
+min       552.1 pF (-11 %)         -11 %
+typ       623.5 pF                 reference
+max       695.6 pF (+12 %)         +11 %
+========= ======================== ===============
+
+The capacitances are the sums over the SPEF of the release build (run
+record ``release-1``); the resistance spread was measured on the earlier
+layout.
 
 The minimum and maximum SPEF therefore rest on an estimate: their spread
 comes from the open tables and not from corners of the reference extractor.

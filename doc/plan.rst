@@ -469,6 +469,16 @@ peak. The counters of a symbol are updated when its drain starts.
 
 With one lane a pass takes up to 8,296 cycles and 10 passes fit.
 
+Both latencies hold exactly in simulation. Every bench run prints the least
+and greatest L over the cells it checked and D over the releases it checked.
+In the release run (run record ``release-1``) they were 4 and 4,224 in every
+run: on the RTL (12 runs, 457,607 cells, 36 releases), and on the
+synthesized and on the final netlist (48 runs each, the 12 runs from three
+random starts and from all ones, 1,830,428 cells and 144 releases each). The
+six wake-up runs on the RTL (``make sim``) and the three power runs on the
+final netlist gave the same. At one lane D is 8,320 in every
+run (run record ``lanes-one``).
+
 The pass controller runs this cycle per chain: drain of the previous symbol,
 fill, passes, then a wait for the strobe. A symbol has arrived when its last
 sample has been written. In MIMO a symbol has arrived when both chains have

@@ -1,9 +1,9 @@
 Seabed-OFDM power note
 ======================
 
-Seabed-OFDM draws 39.3 mW in its standard cells at full load (MIMO, 16
+Seabed-OFDM draws 39.5 mW in its standard cells at full load (MIMO, 16
 passes a symbol) and 23.5 mW more in its eight SRAMs, at the typical corner
-(1.20 V, 25 C) and 85 MHz. With no symbols it draws 0.26 mW, 0.7 % of full
+(1.20 V, 25 C) and 85 MHz. With no symbols it draws 0.29 mW, 0.7 % of full
 load, and SISO with four passes draws 24.4 %. The requirement allows 15 %
 and 40 %, standard cells only.
 
@@ -39,7 +39,7 @@ typical SRAM model and is given apart.
 Results
 -------
 
-Run ``idle-state`` (``runs/idle-state.rst``), 100 % of the cells' pins
+Run ``release-1`` (``runs/release-1.rst``), 100 % of the cells' pins
 annotated in each run:
 
 .. list-table::
@@ -53,29 +53,29 @@ annotated in each run:
      - Share of full load
      - SRAMs mW
    * - idle
-     - 0.174
+     - 0.203
      - 0.077
      - 0.006
-     - 0.257
+     - 0.286
      - 0.7 %
      - 0.010
    * - SISO, four passes
-     - 2.77
+     - 2.85
      - 5.76
      - 1.04
-     - 9.57
+     - 9.65
      - 24.4 %
      - 1.48
    * - full load
-     - 9.49
-     - 22.60
-     - 7.20
-     - 39.29
+     - 9.63
+     - 22.70
+     - 7.19
+     - 39.52
      - 100 %
      - 23.50
 
-At full load the lanes take 15.1 mW, the two chain trees below their gates
-9.2 mW, the buffers 5.6 mW and the pilot inserters 2.7 mW
+At full load the lanes take 15.2 mW, the two chain trees below their gates
+9.3 mW, the buffers 5.6 mW and the pilot inserters 2.7 mW
 (``make power-units``).
 
 Idle state
@@ -85,16 +85,16 @@ Each chain's clock gate sits at the root of its tree and opens only while
 the chain has work (specification, Idle state and wake-up). With no symbols
 only the short tree from ``core_clk`` to the chain gates and about a dozen
 free flops toggle: the strobe and reset synchronizers, the crossing
-synchronizers and each chain's gate control. That is 0.17 mW of clock tree
+synchronizers and each chain's gate control. That is 0.20 mW of clock tree
 and 0.08 mW else. An offered cell or IFFT sample wakes the chain in one
 edge, and neither L nor D moves.
 
 Clock gating
 ------------
 
-8,275 of 8,295 flops sit behind a clock gate, 99.76 % (``make
-gating-ratio``, run ``signoff-clean-1``), against the requirement's 90 %.
-The remaining flops are the free ones above.
+8,275 of 8,299 flops sit behind a clock gate, 99.71 % (``make
+gating-ratio``, run ``release-1``), against the requirement's 90 %. The
+remaining 24 flops are the free ones above and the reset synchronizers.
 
 Estimates
 ---------
