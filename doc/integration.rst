@@ -20,7 +20,11 @@ Streams
   order with DC at position 4096, so the IFFT swaps the halves.
 * IFFT samples. Each symbol is 8,192 samples ending with ``ifft<N>_last``.
   The IFFT must hold its output while ``ifft<N>_ready`` is low, which it is
-  from the end of a fill until the drain of the previous symbol is done.
+  from the end of a fill until the drain of the previous symbol is done. It
+  must offer ``ifft<N>_valid`` without waiting for ready: between symbols
+  the chain's clock may stop, and ready then rises one or two edges after
+  the first sample is offered. The same holds for the interleaver's
+  ``cell<N>_valid``.
 * Guard-interval samples. The first sample of a released symbol is offered
   exactly D cycles after the strobe (4,224 with two lanes). The inserter may
   stall ``gi<N>_ready``, which shortens the time left for passes of the next
