@@ -605,16 +605,24 @@ Floorplan
 
 The outline is a rectangle twice as wide as high at 52 % starting
 utilization, counted as standard cells with scan flops plus macros over the
-core area after synthesis. The eight macros take about 3.02 mm2, so with an
-estimated 0.75 mm2 of cells the core is about 3.8 x 1.9 mm. The outline is
-fixed from the measured area at RTL freeze.
+core area after synthesis. The flow sized it at RTL freeze (commit 0bbd574)
+by this rule: the core area is the cells with their scan twins plus the
+macros over 0.52, the height is rounded up to whole rows of 3.78 um and the
+width, twice the height, to whole sites of 0.48 um. That gave 520 rows by
+8,190 sites, a core of 3,931.2 x 1,965.6 um, and with the margins a die of
+3,951.36 x 1,988.28 um (7,856,410 um2). The release synthesis (980,792 um2
+of cells with scan twins and 3,022,319 um2 of macros, 7.698 mm2 at 52 %)
+gives the same outline by the same rule. The outline is now written into
+the floorplan script and stays at these figures whatever a later synthesis
+gives, so an RTL change moves the utilization (51.8 % at release 1.0), not
+the die.
 
 * The macros stand in two rows along the north and south edges, chain 0 north
   in R0 and chain 1 south in MX, so that every macro's pin edge faces the
   centre channel. West to east each row holds a 20 um halo, ``kern0``, a
   40 um channel, ``kern1``, a 150 um gap, ``buf0``, a 40 um channel,
   ``buf1``, and the east strip, whose width makes the row add up to the core
-  width (about 420 um).
+  width (542.7 um at the frozen outline).
 * The centre channel is about 650 um high under the 2048x64 macros and about
   1,230 um under the 1024x64 macros. Chain 0's logic stays in its north half
   and chain 1's in its south half.

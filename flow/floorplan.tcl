@@ -22,10 +22,10 @@ foreach inst [[block] getInsts] {
 }
 
 # OUTLINE
-# The outline was fixed at RTL freeze (commit 0bbd574): the standard cells with their scan twins
-# (980,161 um2) and the macros (3,022,319 um2) over a core twice as wide as high at 52 % starting
-# utilization, rounded up to whole rows and sites. It stays at these figures whatever a later
-# synthesis gives, so a change of the RTL moves the utilization and not the die.
+# The outline was fixed at RTL freeze (commit 0bbd574): the standard cells with their scan twins and
+# the macros over a core twice as wide as high at 52 % starting utilization, rounded up to whole
+# rows and sites. It stays at these figures whatever a later synthesis gives, so a change of the RTL
+# moves the utilization and not the die.
 set site_width 0.48
 set row_height 3.78
 set core_rows 520
