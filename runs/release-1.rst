@@ -33,13 +33,6 @@ The project's own checks on the final netlist of this build::
     PASS  scan flush of build/seabed_ofdm/seabed_ofdm.v, 9 chains, 1 s
     PASS  8275 of 8299 flops behind a clock gate, 99.71 % (at least 90 %)
     xcheck on build/seabed_ofdm/seabed_ofdm.v: pass
-
-The power shares of this build were still running when this record was
-written. They are taken here from the same own checks of an earlier clean
-checkout (commit 4b23259, which differs from e283edf only in
-``runs/signoff.csv``), whose final netlist, DEF and SPEF are those of this
-build::
-
     run       bench window ns                 cycles     pins    cells mW   seq mW   comb mW  clock mW   SRAM mW
     idle      PASS  2132.6-237409.3            20000   100.0%      0.2859   0.0767    0.0063    0.2030    0.0095
     siso4     PASS  1553377.4-3976761.4       206000   100.0%      9.6500   5.7600    1.0400    2.8500    1.4800
@@ -47,9 +40,12 @@ build::
     PASS  idle / full load 0.7 % (at most 15 %)
     PASS  siso4 / full load 24.4 % (at most 40 %)
 
-That earlier run's whole sign-off failed only on the record check, since the
-bench's new latency figures were not yet in ``runs/signoff.csv``; e283edf
-adds them.
+``make signoff`` exited 0 after 100 minutes, most of the rest in the power
+runs' activity simulation. An earlier clean checkout (commit 4b23259, which
+differs from e283edf only in ``runs/signoff.csv``) built the same final
+netlist, DEF and SPEF byte for byte and gave the same shares; its whole
+sign-off failed only on the record check, since the bench's new latency
+figures were not yet in ``runs/signoff.csv``, which e283edf adds.
 
 .. list-table::
    :header-rows: 1
