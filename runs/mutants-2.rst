@@ -60,6 +60,26 @@ script reports a difference for three mutations that do change outputs
      - the extra fetch comes after the lanes' last kernel word, while every
        bus access is still refused
 
+A third attempt gave the four undecided proofs a wall budget of 5,400 s
+and a search budget of 5,000 s each (``BUDGET_S`` and the checker's search
+time), three threads each, side by side. None was settled::
+
+    mutant2   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 3550 s;
+              difference-under-a-guessed-pairing u_buffer.read_select ...
+    mutant22  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 3742 s;
+              difference-under-a-guessed-pairing strobe_q ...
+    mutant25  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+    mutant31  Verdict: INCONCLUSIVE (exit 2): difference-under-a-guessed-pairing u_kernel.sweeping ... differs under a
+              pairing that names do not give
+
+In each, the checker pairs the mutated register with its own twin and then
+finds the pairing broken in the cycle that the mutation touches; the
+argument that the difference never reaches an output needs an invariant
+over the surrounding state (a drain never overlaps a lane-1 read, no buffer
+is full in the first cycle after a core reset, the pending flags and the
+enables rise together, the pass outlasts the extra fetch), which the
+checker did not find and which we have not written.
+
 The check now reads 25 of 30 over all modules (bar 26) and 15 of 20 in
 control logic (bar 14), in a run of the whole bench with the wake-up runs.
 Four survivors are argued but not proven: the proofs of 2 and 31 span
