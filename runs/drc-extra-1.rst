@@ -15,8 +15,11 @@ rules passed with no marker, and the extra rules did not finish::
     ERROR drc          2 of 3 items passed, 11324 s
             error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
 
-The second run had the same limit and had not finished its extra rules when
-this record was written; its main and well rules again gave no marker.
+The second run, on the release GDS, ended the same way, and its main and
+well rules again gave no marker::
+
+    ERROR drc          2 of 3 items passed, 11384 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
 
 So the extra rules are **not checked**: a run that does not finish is no
 pass. ``make drc-extra`` now sets ``patience = 10`` in its copy of the
