@@ -16,7 +16,7 @@ export DESIGN PLATFORM_DIR
 export BUILD_DIR := $(BUILD)
 export ROUTER_THREADS := 8
 
-.PHONY: all synth floorplan place route gds views signoff signoff-timing signoff-function test cases macro-paths report picture picture-routed ci-flow \
+.PHONY: all synth floorplan place route gds views signoff signoff-timing signoff-function test cases macro-paths report picture picture-routed ci-flow reset-tree \
         equivalence early check-floorplan check-floorplan-fails check-views check-views-fails drc-extra copy-picture clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/reports/%.sum $(BUILD)/views/%.sum
@@ -69,7 +69,7 @@ $(eval $(call stage,4_scan_swap,scan_swap,$(BUILD)/3_pins.odb))
 $(eval $(call stage,5_grid,power_grid,$(BUILD)/4_scan_swap.odb))
 $(eval $(call stage,6_global_place,global_place,$(BUILD)/5_grid.odb,$(SDC_FILES)))
 $(eval $(call stage,7_scan_stitch,scan_stitch,$(BUILD)/6_global_place.odb,$(BUILD)/synth/synchronizers.txt))
-$(eval $(call stage,8_detail_place,detail_place,$(BUILD)/7_scan_stitch.odb,$(SDC_FILES)))
+$(eval $(call stage,8_detail_place,detail_place,$(BUILD)/7_scan_stitch.odb,$(SDC_FILES) flow/reset_tree.tcl))
 $(eval $(call stage,9_cts,cts,$(BUILD)/8_detail_place.odb,$(SDC_FILES) $(HOOKS)))
 $(eval $(call stage,10_repair,repair,$(BUILD)/9_cts.odb,$(SDC_FILES) $(HOOKS)))
 $(eval $(call stage,11_global_route,global_route,$(BUILD)/10_repair.odb,$(SDC_FILES) $(HOOKS)))
@@ -294,6 +294,16 @@ macro-paths: $(BUILD)/final.def
 	    openroad -threads $(THREADS) -no_splash -exit scripts/macro_paths.tcl 2>&1 \
 	    | grep -v "^\[INFO\|^\[WARNING" | sed "s/^/$${corner%%:*}  /" || exit 1; \
 	done | tee $(BUILD)/reports/macro_paths.txt
+
+# RESET TREES
+# Buffers, depth, insertion delay, recovery and removal of both synchronized resets, and the
+# design's worst setup and hold, at each corner with its RC corner's SPEF.
+reset-tree: $(VIEWS)/$(DESIGN)_min.spef $(VIEWS)/$(DESIGN)_typ.spef $(VIEWS)/$(DESIGN)_max.spef
+	@for corner in slow:max typ:typ fast:min; do \
+	  CORNER=$${corner%%:*} DEF=$(BUILD)/final.def SDC=$(SDC_FUNC) SPEF=$(VIEWS)/$(DESIGN)_$${corner##*:}.spef \
+	    openroad -threads $(THREADS) -no_splash -exit scripts/reset_tree.tcl 2>&1 \
+	    | grep -v "^\[INFO\|^\[WARNING" || exit 1; \
+	done | awk '!/^corner/ || !seen++' | tee $(BUILD)/reports/reset_tree.txt
 
 # CI
 test:

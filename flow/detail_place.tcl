@@ -4,6 +4,9 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_layers
 
+# RESET TREES
+source [file join [file dirname [info script]] reset_tree.tcl]
+
 # DESIGN RULES AND THE SCAN ENABLE TREE
 # scan_en is held by case analysis in the functional constraints, and a plain repair would leave
 # its thousands of loads on the pin; the repair hook has its tree built with the other repairs.
