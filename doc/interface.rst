@@ -229,9 +229,9 @@ core is not running):
      - STATUS
      - W1C / RO
      - sticky, write 1 to clear: [0] carrier_break, [1] first_misplaced,
-       [2] ifft_last_early, [3] ifft_last_missing; read-only: [8]
-       kernel_load_active, [9] pass_running, [10] symbol_held, [11]
-       chain_active
+       [2] ifft_last_early, [3] ifft_last_missing, [4] symbol_late (from
+       release 1.1); read-only: [8] kernel_load_active, [9] pass_running,
+       [10] symbol_held, [11] chain_active
    * - 0x04
      - PASS_COUNT
      - RO
@@ -252,6 +252,71 @@ core is not running):
      - SUBFRAME
      - RO
      - [15:0] subframe count of the chain
+
+Late symbols (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 a strobe that finds no arrived symbol is ignored, and the
+symbol then leaves on the next strobe, one symbol late, with no sign at the
+registers. In a single-frequency network that transmitter is then out of step
+with the others, so release 1.1 adds the sticky STATUS bit [4]
+``symbol_late`` to each chain.
+
+A chain is in step once it has released a symbol while it is active
+(STATUS [11] ``chain_active``). The core reset and every cycle in which the
+chain is not active take it out of step. A strobe sampled high at edge s sets
+``symbol_late`` of chain N at edge s + 1 when chain N is active and in step
+and releases no symbol on that strobe. Strobes before the first release are
+the normal start and set nothing. The bit is cleared only by a STATUS write
+with bit 4 set (byte 0 strobed) or by the core reset. The fabric reset does
+not change it, and nothing else at the ports or registers changes with the
+bit: L, D, the release rule and every other field stay as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strobe at edge s, chain active
+     - ``symbol_late``
+     - Reason
+   * - with an arrived symbol, also during a pass
+     - unchanged
+     - the symbol is released, and the chain is in step from then on
+   * - during a fill, in step
+     - set at s + 1
+     - the filling symbol leaves on the next strobe, one symbol late
+   * - with nothing arrived and no fill running, in step
+     - set at s + 1
+     - no symbol leaves on this strobe
+   * - during the last pass or the drain of the symbol released by the
+       previous strobe, the next symbol not arrived, in step
+     - set at s + 1
+     - the strobe comes too early, and no symbol leaves on it
+   * - held high for k cycles
+     - counts as k strobes
+     - the pin carries a one-cycle pulse, so the extra strobes find nothing
+       arrived
+   * - MIMO, one chain's symbol arrived and the other's not
+     - set at s + 1 in each chain that is in step
+     - a MIMO symbol arrives when both chains have their last sample, so
+       neither chain releases, and both leave together on the next strobe
+   * - before the chain's first release since the core reset or since it
+       became active
+     - unchanged
+     - the normal start, while the source fills the first symbol
+   * - on the edge of a STATUS write that clears bit 4
+     - set
+     - a new event wins over a clear, as for bits [0] to [3]
+   * - in the cycles after a core reset release
+     - unchanged
+     - the reset took the chain out of step
+
+A STATUS write or read takes effect at the core edge at which the register
+side answers the access, so a read answered at s + 2 or later returns the bit
+set by a strobe at s.
+
+A disabled chain never sets the bit, also when it still releases a symbol
+that it had filled, and that release does not put it in step. When a later
+set enables the chain again, strobes before its first release set nothing.
 
 Kernel windows: chain 0 at 0x8000 to 0xBFFF, chain 1 at 0xC000 to 0xFFFF.
 The word at window offset 4j holds kernel value 2j in bits [15:0] and value
@@ -291,11 +356,16 @@ Where requests meet
    * - write to a pending register after commit
      - changes the pending set only; the committed copy is unchanged
    * - strobe during a fill
-     - no release; the symbol is released on the next strobe
+     - no release; the symbol is released on the next strobe (from release
+       1.1 ``symbol_late`` is set if the chain is in step)
    * - strobe during a pass
      - the pass finishes, no new pass starts, release at edge s + D
    * - strobe during a drain, or with no arrived symbol
-     - ignored
+     - ignored (from release 1.1 ``symbol_late`` is set if the chain is in
+       step)
+   * - late strobe and a STATUS write clearing ``symbol_late`` at the same
+       edge (release 1.1)
+     - the bit stays set
    * - ``carrier<N>_ready`` low inside a symbol
      - stall without loss, ``carrier_break`` set
    * - early ``ifft<N>_last``

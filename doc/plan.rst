@@ -491,6 +491,45 @@ with one, that is one pass plus the drain pipeline. A strobe lets a running
 pass finish and starts no new one. A strobe with no arrived symbol does
 nothing, which is the normal case at start-up and during a fill.
 
+Late-symbol flag (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the sticky STATUS bit ``symbol_late``, whose cases are
+fixed in the interface notes (Registers, Late symbols). It is added to the
+released 1.0 layout as a functional ECO, so the logic sits where the rest of
+the STATUS bits already are, in ``core_regs`` on the register side, and
+takes only signals that already cross its boundary or lie next to it:
+
+* ``strobe``, the strobe pin register ``strobe_q``, which the pass
+  controllers already share.
+* ``arrived[N]``, as the pass controller forms it: ``fill_done[N]`` and, in
+  MIMO (``mimo``), the partner's ``fill_done``. ``fill_done`` is high from
+  the edge after a symbol's last sample is written until the edge after the
+  strobe that releases it, so it is low during that symbol's last pass and
+  its drain. A strobe releases chain N's symbol exactly when ``strobe`` and
+  ``arrived[N]`` are high together.
+* ``chain_active[N]``, the inserter's applied enable (STATUS [11]).
+
+Two flops a chain hold the state, sampled at every edge of the register
+side's clock::
+
+    in_step[N]     <= chain_active[N] & (in_step[N] | (strobe & arrived[N]))
+    late[N]         = strobe & chain_active[N] & in_step[N] & ~arrived[N]
+    sticky[4 of N] <= (sticky[4 of N] & ~clear[4 of N]) | late[N]
+
+Both reset to 0 with the core reset. The register side runs behind
+``u_core_gate``, so its wake gains two terms: the strobe itself, and a chain
+that is in step but no longer active, so that ``in_step`` is cleared at the
+next edge. Like the other wake terms they open the gate combinationally, so
+the edge after the strobe is always clocked, as an arrived symbol's chain is.
+The four new flops sit behind that gate and in the core scan chains. The idle
+state is unchanged, because one strobe in the window adds one edge of the
+register side's clock.
+
+The pin carries a one-cycle pulse. A strobe held high for k cycles counts
+as k strobes: the first may release a symbol, and the others then find
+nothing arrived and set the flag, which shows the integration fault.
+
 The drain sends samples 0 to 8191 with ``gi<N>_last`` on sample 8191. The
 buffer writes the next symbol once the drain has read the last word. The
 input skid buffer can take up to two samples of the next symbol right after
