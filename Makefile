@@ -305,6 +305,98 @@ reset-tree: $(VIEWS)/$(DESIGN)_min.spef $(VIEWS)/$(DESIGN)_typ.spef $(VIEWS)/$(D
 	    | grep -v "^\[INFO\|^\[WARNING" || exit 1; \
 	done | awk '!/^corner/ || !seen++' | tee $(BUILD)/reports/reset_tree.txt
 
+# RELEASE 1.1: THE LATE-SYMBOL FLAG AS A FUNCTIONAL ECO
+# The released layout stays as built above. The ECO's RTL and bench are patches in eco/, applied to
+# a copy; the patched RTL is synthesized with the same script, the changed registers' cones are
+# found by comparing the two netlists, and flow/eco_edit.tcl builds them into the routed database.
+ECO := $(DESIGN)_eco1
+ECO_BUILD := build/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
+ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach master,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(PLATFORM_DIR)/lib/$(master)_slow_1p08V_125C.lib)
+
+.PHONY: eco eco-views eco-signoff eco-function eco-early
+eco: $(ECO_BUILD)/final.def
+	@cat $(ECO_BUILD)/reports/1_edit.txt
+	@grep -A8 "^ALL" $(ECO_BUILD)/reports/final.txt
+
+$(ECO_BUILD)/src.sum: $(RTL) $(wildcard tb/*) eco/rtl.patch eco/tb.patch $(wildcard eco/tb/*) FORCE
+	$(call digest,)
+
+$(ECO_RTL) &: $(ECO_BUILD)/src.sum
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch
+	patch -s -p1 -d $(ECO_SRC) < eco/tb.patch
+	cp eco/tb/* $(ECO_SRC)/tb/
+
+$(ECO_BUILD)/synth/inputs.sum: $(ECO_BUILD)/src.sum $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(call digest,$(PLATFORM_DIR))
+
+$(ECO_NETLIST): $(ECO_BUILD)/synth/inputs.sum $(ECO_RTL)
+	DESIGN=$(DESIGN) SYNTH_DIR=$(ECO_BUILD)/synth RTL_FILES="$(ECO_RTL)" SDC=$(SDC_FUNC) THREADS=$(THREADS) \
+	  $(subst $(BUILD)/synth,$(ECO_BUILD)/synth,$(SYNTH)) > $(ECO_BUILD)/synth/synth.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/synth/synth.log; exit 1; }
+	tclsh scripts/cell_count.tcl $@ > $(ECO_BUILD)/synth/units.txt
+
+$(ECO_BUILD)/patch.tcl: $(NETLIST) $(ECO_NETLIST) $(BUILD)/$(DESIGN).v flow/eco_cones.py
+	python3 flow/eco_cones.py $(NETLIST) $(ECO_NETLIST) $(BUILD)/$(DESIGN).v $@ $(ECO_LIBERTY) > $(ECO_BUILD)/cones.txt
+	@head -1 $(ECO_BUILD)/cones.txt
+
+$(ECO_BUILD)/1_edit.sum: flow/eco_edit.tcl flow/load.tcl $(BUILD)/final.odb $(ECO_BUILD)/patch.tcl \
+    $(BUILD)/reports/scan_chains.txt $(SDC_FILES) $(HOOKS) FORCE
+	$(call digest,$(PLATFORM_DIR))
+
+$(ECO_BUILD)/1_edit.odb $(ECO_BUILD)/1_edit.def &: $(ECO_BUILD)/1_edit.sum
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	STAGE=1_edit BUILD_DIR=$(ECO_BUILD) INPUT_DB=$(BUILD)/final.odb PATCH=$(ECO_BUILD)/patch.tcl \
+	  START_CHAINS=$(BUILD)/reports/scan_chains.txt SDC=$(SDC_FUNC) \
+	  $(PNR) -log $(ECO_BUILD)/logs/1_edit.log flow/eco_edit.tcl > /dev/null \
+	  || { tail -30 $(ECO_BUILD)/logs/1_edit.log; exit 1; }
+
+$(ECO_BUILD)/final.sum: flow/final.tcl flow/load.tcl $(ECO_BUILD)/1_edit.odb $(SDC_FILES) $(HOOKS) FORCE
+	$(call digest,$(PLATFORM_DIR))
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def &: $(ECO_BUILD)/final.sum
+	STAGE=final BUILD_DIR=$(ECO_BUILD) INPUT_DB=$(ECO_BUILD)/1_edit.odb SDC=$(SDC_FUNC) \
+	  $(PNR) -log $(ECO_BUILD)/logs/final.log flow/final.tcl > /dev/null \
+	  || { tail -30 $(ECO_BUILD)/logs/final.log; exit 1; }
+
+$(ECO_BUILD)/gds.sum: $(ECO_BUILD)/final.def flow/gds.py FORCE
+	$(call digest,$(PLATFORM_DIR))
+
+$(ECO_BUILD)/$(DESIGN).gds: $(ECO_BUILD)/gds.sum
+	$(PYTHON_EXE) flow/gds.py $(ECO_BUILD)/final.def $@ > $(ECO_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
+	@tail -6 $(ECO_BUILD)/logs/gds.log
+
+# As CI runs them: the ECO configuration's lock, design and patched bench, and its constraints
+# against the patched RTL's synthesized netlist.
+eco-function: $(ECO_RTL)
+	signoff run signoff/$(ECO).toml -j 8 --only lock,design,bench --out build/signoff/eco1_function
+
+eco-early: $(ECO_NETLIST)
+	signoff run signoff/$(ECO).toml -j $(THREADS) --early $(ECO_NETLIST) --out $(ECO_BUILD)/signoff/early
+
+# The hand-off views of 1.1, by the same rules, on the ECO's database.
+eco-views: $(ECO_BUILD)/final.odb $(ECO_BUILD)/$(DESIGN).gds
+	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.def \
+	  -o $(ECO_BUILD)/$(DESIGN).gds
+
+# The ECO's own sign-off configuration, and the project's own checks on its netlist with the
+# patched bench.
+eco-signoff: $(ECO_BUILD)/$(DESIGN).gds eco-views
+	@status=0; \
+	signoff run signoff/$(ECO).toml -j $(THREADS) --out build/signoff/eco1 || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) NETLIST=$(ECO_BUILD)/$(DESIGN).v \
+	    SPEF=$(ECO_BUILD)/$(DESIGN).spef DEF=$(ECO_BUILD)/final.def BENCH_DIR=$(ECO_SRC)/tb || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(ECO_BUILD)/final.def || status=1; \
+	exit $$status
+
 # CI
 test:
 	scripts/checks.sh

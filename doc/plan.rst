@@ -828,3 +828,49 @@ or 103,101 cycles at 85 MHz. The strobe-to-strobe time less the drain and the
 fill leaves 103,101 - 16,384 = 86,717 cycles for passes and their finishing
 margin, so 16 passes of 4,200 cycles fit at two lanes (67,200) and 10 passes
 of 8,296 at one lane (82,960).
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the late-symbol flag to the routed database of release
+1.0.1 as a functional ECO, so the rest of the layout and its sign-off stand.
+The released RTL, constraints, synthesis script and layout scripts stay as
+they are, and make rebuilds the start database from them. The change lives
+in ``eco/``: the RTL and bench patches, the bench's new files and the design
+description of 1.1, which make applies to a copy under
+``build/seabed_ofdm_eco1/src``.
+
+The ECO stage works in four steps:
+
+* The patched copy is synthesized with the same script. Every endpoint of
+  both netlists (a register's, clock gate's or macro's input pin, or an
+  output port) gets the values of its cone over 8,192 random patterns, in
+  which each register, macro output and input port has the same values in
+  both netlists. Endpoints whose values differ, and new registers, are
+  changed.
+* The cones of the changed endpoints are copied from the new netlist back to
+  registers, ports, and nets that the routed database already holds with the
+  same values (found in the database's own netlist, since the layout's
+  repairs can turn a net's polarity under its old name). Registers keep
+  their names, and new cells and nets get ``eco1_`` names.
+* Cells whose outputs then reach nothing are removed. New cells start at the
+  mean of the pins they meet and are legalised with every start cell
+  locked. The new registers are scan flops on the nearest leaves of the
+  register side's clock tree, the core reset tree and the ``scan_en`` tree
+  that drive fewer than eight pins, and each joins the core chain of its
+  nearest register, one to a chain and only where that chain is at most one
+  flop longer than the shortest. The core chains then hold 974 to 976 flops
+  (holding them to one flop apart would have taken scan wires of 1 to 2 mm).
+* The nets whose pins changed lose their wires and are routed again
+  incrementally, then antennas are checked and the fill is put back.
+
+For this change the comparison finds 14 changed endpoints: the D, clock and
+reset pins of the four new flops, the enable of ``u_core_gate``, and
+``u_sync.reply_rdata[4]``, which takes STATUS bit 4 across to the fabric.
+The patch holds 4 registers and 48 copied cells, and three start nets that
+the cones push past the library's fanout limit of eight each get a buffer.
+The ECO configuration's goals follow from that: 52 to 60 cells added (the
+patch, the fanout buffers and room for five antenna diodes), no start cell
+moved, and at most 230 rerouted nets, 1.5 times the 152 nets whose pins
+change. Its [frozen] table keeps ports, pins, pin order, outline and
+placement, and lists the 17 cells that the copied cones replace.

@@ -5,9 +5,10 @@
 
 SPEF ?=
 DEF ?= $(if $(filter command line,$(origin NETLIST)),,$(BUILD)/8_detail_place.def)
+BENCH_DIR ?= tb
 
 power-shares: $(GATE_DIR)/cells.v
-	DEF=$(DEF) SPEF=$(SPEF) SDC=$(SDC_FUNC) scripts/power_shares.sh $(CHECK_NETLIST) $(BUILD)/power
+	BENCH_DIR=$(BENCH_DIR) DEF=$(DEF) SPEF=$(SPEF) SDC=$(SDC_FUNC) scripts/power_shares.sh $(CHECK_NETLIST) $(BUILD)/power
 
 # POWER BY UNIT
 # The same runs split by unit and by each chain's clock tree, from the activity that power-shares left.

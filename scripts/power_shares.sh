@@ -23,7 +23,8 @@ cp "$netlist" "$power_dir/netlist.v"
 # Each run goes twice: whole, for the bench's verdict and its power window (FIGURE power_from_ns and
 # power_to_ns), and then again with activity over that window, ending at its close. Registers start
 # at zero, because the bench fails from unknown or random flop values. The three runs go side by side.
-bench=(--zero --top seabed_ofdm_tb +incdir+tb tb/seabed_ofdm_tb.sv "$power_dir/netlist.v" $GATE_MODELS)
+bench_dir=${BENCH_DIR:-tb}
+bench=(--zero --top seabed_ofdm_tb +incdir+$bench_dir $bench_dir/seabed_ofdm_tb.sv "$power_dir/netlist.v" $GATE_MODELS)
 
 measure() {
   local run=$1
