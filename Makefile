@@ -260,13 +260,32 @@ equivalence: $(BUILD)/7_scan_stitch.odb
 	$(EQUIV) $(BUILD)/7_scan_stitch.v $(BUILD)/equivalence $(RTL)
 
 # SIGN-OFF
-# The whole run, then the project's own checks on the final netlist: scan flush, clock-gating
-# share, four-state reset check and power shares. Every check runs; any failure fails the target.
+# The whole run of release 1.0.1 and of the 1.1 ECO, then the project's own checks on both final
+# netlists: scan flush, clock-gating share, four-state reset check and power shares, and the
+# floorplan check on the ECO's layout. The four parts run side by side, each writing its own log
+# under build/signoff; every part runs, and any failure fails the target.
 OWN_CHECKS := scan-flush gating-ratio xcheck-netlist power-shares
 
-signoff: $(BUILD)/$(DESIGN).gds views
+signoff: $(BUILD)/$(DESIGN).gds views $(ECO_BUILD)/$(DESIGN).gds eco-views
+	@mkdir -p build/signoff
+	@for part in full eco1 own eco1-own; do rm -f build/signoff/$$part.log build/signoff/$$part.status; done
+	@{ signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full > build/signoff/full.log 2>&1; \
+	  echo $$? > build/signoff/full.status; } & \
+	{ signoff run signoff/$(ECO).toml -j $(THREADS) --out build/signoff/eco1 > build/signoff/eco1.log 2>&1; \
+	  echo $$? > build/signoff/eco1.status; } & \
+	{ $(MAKE) --no-print-directory own-checks > build/signoff/own.log 2>&1; echo $$? > build/signoff/own.status; } & \
+	{ $(MAKE) --no-print-directory eco-own-checks > build/signoff/eco1-own.log 2>&1; \
+	  echo $$? > build/signoff/eco1-own.status; } & \
+	wait; \
+	status=0; \
+	for part in full eco1 own eco1-own; do \
+	  echo "=== $$part"; cat build/signoff/$$part.log; \
+	  [ "$$(cat build/signoff/$$part.status 2>/dev/null)" = 0 ] || { echo "=== $$part FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+own-checks:
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check NETLIST=$(BUILD)/$(DESIGN).v SPEF=$(BUILD)/$(DESIGN).spef \
 	    DEF=$(BUILD)/final.def || status=1; \
@@ -317,7 +336,7 @@ ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
 ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach master,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(PLATFORM_DIR)/lib/$(master)_slow_1p08V_125C.lib)
 
-.PHONY: eco eco-views eco-signoff eco-function eco-early
+.PHONY: eco eco-views eco-own-checks eco-function eco-early own-checks
 eco: $(ECO_BUILD)/final.def
 	@cat $(ECO_BUILD)/reports/1_edit.txt
 	@grep -A8 "^ALL" $(ECO_BUILD)/reports/final.txt
@@ -385,11 +404,10 @@ eco-views: $(ECO_BUILD)/final.odb $(ECO_BUILD)/$(DESIGN).gds
 	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.def \
 	  -o $(ECO_BUILD)/$(DESIGN).gds
 
-# The ECO's own sign-off configuration, and the project's own checks on its netlist with the
-# patched bench.
-eco-signoff: $(ECO_BUILD)/$(DESIGN).gds eco-views
+# The project's own checks on the ECO's netlist, with the patched bench, and the floorplan check
+# on its layout.
+eco-own-checks: $(ECO_RTL)
 	@status=0; \
-	signoff run signoff/$(ECO).toml -j $(THREADS) --out build/signoff/eco1 || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) NETLIST=$(ECO_BUILD)/$(DESIGN).v \
 	    SPEF=$(ECO_BUILD)/$(DESIGN).spef DEF=$(ECO_BUILD)/final.def BENCH_DIR=$(ECO_SRC)/tb || status=1; \
