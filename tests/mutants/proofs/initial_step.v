@@ -1,0 +1,7 @@
+module initial_step (
+  output step
+);
+
+  assign step = $initstate;
+
+endmodule
