@@ -10,7 +10,7 @@ HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 
 include tools/tools.mk
 include tools/sim.mk
-include tools/checks.mk scripts/scan_flush.mk scripts/gating_ratio.mk scripts/power_shares.mk scripts/mutant_proofs.mk
+include tools/checks.mk scripts/scan_flush.mk scripts/gating_ratio.mk scripts/power_shares.mk scripts/mutant_proofs.mk tests/probes/probes.mk
 
 export DESIGN PLATFORM_DIR
 export BUILD_DIR := $(BUILD)

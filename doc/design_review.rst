@@ -6,7 +6,11 @@ hunts: ordinary operation, limits with errors and mode changes, and budgets.
 A second reading of the plan added the R2 cases. The idle state, a change of
 the clock structure after RTL freeze, had its own reading (R3), which got
 only the requirements and the plan's section on clock, power and test
-structure. Each row gives the failing
+structure. The late-symbol flag of release 1.1 had its own reading too (R4),
+with the requirements and the changed sections of the plan and the interface
+only. Its cases on symbol pairing in MIMO were then run as probes on the
+released RTL (``make probes``, ``tests/probes``), and four of them are faults
+of release 1.0's release rules that the 1.1 ECO leaves as they are. Each row gives the failing
 case, its severity, the fix now in the specification, and the bench run or
 layout run that covers it. Bench runs are named by their ``+test`` value;
 the ``wake_*`` runs belong to the second bench top, ``seabed_ofdm_wake_tb``.
@@ -204,3 +208,82 @@ the ``wake_*`` runs belong to the second bench top, ``seabed_ofdm_wake_tb``.
        configuration levels, keeps arrival at the last written sample (the
        wake comes before a symbol's first sample), and defines the idle run.
      - ``idle``, ``wake_window``, ``wake_reset``
+   * - R4-1
+     - The plan formed ``arrived`` from ``fill_done`` without saying when it
+       falls, so a strobe during the drain of a released symbol could read
+       as arrived and set nothing, against the interface's table.
+     - moderate
+     - The plan now says ``fill_done`` is high from the edge after the last
+       sample is written until the edge after the releasing strobe, and the
+       interface has a row for strobes in the last pass or the drain.
+     - late-symbol runs (strobe during a drain and during a pass)
+   * - R4-2
+     - A strobe held high for two or more cycles releases on its first cycle
+       and then finds nothing arrived, setting the flag on every symbol.
+     - moderate
+     - The pin carries a one-cycle pulse; the plan and the interface now say
+       that a strobe held for k cycles counts as k strobes, so the flag shows
+       the integration fault. No RTL change.
+     - none in the bench; seen once in a directed run on the patched RTL
+   * - R4-3
+     - Switching SISO to MIMO while chain 0's buffer still holds the last
+       symbol of the SISO subframe: the MIMO rule applies to that symbol, it
+       waits one strobe for chain 1 and then leaves beside chain 1's first
+       symbol, and the antennas stay one symbol apart.
+     - serious
+     - Open. The probe confirms it on the released RTL: the pass controllers
+       pair on both buffers being full, not on which symbol each holds, and
+       ``mimo`` switches when chain 0 takes the set. The flag fires once, at
+       the strobe that finds chain 1 empty. Release 1.1 changes nothing else.
+     - probe ``siso_to_mimo`` (fails), control ``siso_to_mimo_after_strobe``
+   * - R4-4
+     - Switching MIMO to SISO or off while the last MIMO symbol is late:
+       its halves leave on different strobes; and if chain 1 gets no cell of
+       the new subframe it never takes the set, ``mimo`` stays on and chain
+       0 never releases again.
+     - serious
+     - Open, as R4-3. A disabled chain never sets the flag, so these cases
+       show no flag either.
+     - probes ``mimo_to_siso``, ``mimo_to_siso_chain0_late``,
+       ``mimo_to_off``, ``mimo_to_siso_no_chain1_cell`` and
+       ``mimo_to_siso_no_chain1_cell_in_time`` (all fail); ``siso_to_off``
+       passes
+   * - R4-5
+     - Chain 1 disabled and enabled again while a symbol waits at its IFFT
+       port: it takes that stale symbol on re-enable and sends it strobes
+       late, one symbol off chain 0 from then on.
+     - moderate
+     - Open. Pausing chain 0 in SISO, or both chains in MIMO, sends no stale
+       symbol.
+     - probes ``mimo_pause_queued``, ``mimo_pause_queued_late_cells`` and
+       ``mimo_pause_fill`` (fail); the SISO and both-chain pauses pass
+   * - R4-6
+     - Once the source stops, a chain stays in step until a core reset, so
+       the fill after a restart sets the flag.
+     - minor
+     - By definition: a strobe that releases nothing in a chain in step is
+       late, and the restarted stream is out of step with the network until
+       software has seen and cleared the bit.
+     - late-symbol runs (strobe with nothing arrived)
+   * - R4-7
+     - MIMO with an early or missing last on one chain: that chain discards
+       its symbol, the other keeps its half, and the chains never pair on the
+       same symbol again.
+     - serious
+     - Open. The flag is set on both chains at the strobe that finds one half
+       missing, and not again.
+     - probes ``mimo_early_last`` and ``mimo_missing_last`` (fail)
+   * - R4-8
+     - Open points: the exact arrival edge, whether the strobe's wake opens
+       the register side's gate in time, scan and gating of the new flops,
+       the edge at which a STATUS write acts, a fabric reset against a clear
+       in flight, and an ID register that does not tell 1.0 from 1.1.
+     - minor
+     - The plan now says the wake terms open ``u_core_gate``
+       combinationally and that the new flops sit behind it and in the core
+       chains; the interface gives the edge at which an access acts. A fabric
+       reset against a clear in flight was not run; the clear crosses as any
+       register write does. The ID register stays as released, since 1.1
+       changes no other register.
+     - late-symbol runs; sign-off equivalence and the scan flush on the ECO's
+       netlist

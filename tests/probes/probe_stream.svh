@@ -1,0 +1,259 @@
+module seabed_probe_stream #(
+  parameter int CHAIN = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  int          cycle,
+  output logic        cell_valid,
+  input  logic        cell_ready,
+  output logic [23:0] cell_data,
+  output logic        cell_first,
+  input  logic        carrier_valid,
+  output logic        carrier_ready,
+  input  logic [27:0] carrier_data,
+  input  logic        carrier_last,
+  output logic        ifft_valid,
+  input  logic        ifft_ready,
+  output logic [31:0] ifft_data,
+  output logic        ifft_last,
+  input  logic        gi_valid,
+  output logic        gi_ready,
+  input  logic [31:0] gi_data,
+  input  logic        gi_last
+);
+  localparam int N = 8192;
+  localparam int IDS = 64;
+  localparam int ITEMS = 64;
+
+  localparam int NORMAL = 0;
+  localparam int EARLY_LAST = 1;
+  localparam int MISSING_LAST = 2;
+
+  // Every IFFT and guard-interval sample is {Q, I} with Q = 0x4000 | chain << 12 | symbol and
+  // I = sample index, so a released sample names its chain, symbol and position.
+  function automatic logic [31:0] sample(input int id, input int index);
+    return {16'h4000 | 16'(CHAIN << 12) | 16'(id), 16'(index)};
+  endfunction
+
+  localparam int REPORTED = 12;
+
+  int errors = 0;
+  string problems [$];
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= REPORTED)
+      problems.push_back($sformatf("chain %0d edge %0d: %s", CHAIN, cycle, text));
+    else if (errors == REPORTED + 1)
+      problems.push_back($sformatf("chain %0d: more problems left out", CHAIN));
+  endfunction
+
+  // KNOBS
+  int cells_per_symbol = 6213;   // SP3_4
+  int ifft_latency = 64;         // last carrier to first sample offered
+  int ifft_kind [IDS];
+  int ifft_arg [IDS];
+  int ifft_not_before [IDS];
+
+  // CELL SOURCE
+  int cell_id [ITEMS];
+  bit cell_opens [ITEMS];
+  int cell_at [ITEMS];
+  int cell_items = 0;
+  int cell_item = 0;
+  int cell_offset = 0;
+  bit withdraw_asked = 0;
+  int started [ITEMS];            // symbols in the order their first cell was taken
+  int starts = 0;
+  int first_cell_edge [IDS];
+
+  // CARRIER SINK
+  int carrier_index = 0;
+  int data_carriers = 0;
+  int carrier_symbols = 0;
+  int carrier_done_edge [IDS];
+
+  // IFFT SOURCE
+  int ifft_queue [ITEMS];
+  int ifft_items = 0;
+  int ifft_item = 0;
+  int ifft_index = 0;
+  int fill_first_edge [IDS];
+  int filled_edge [IDS];          // edge that took sample 8191, -1 while not taken whole
+  bit discarding = 0;             // after a missing last, up to and including the next last
+
+  // GUARD-INTERVAL SINK
+  int released = 0;
+  int release_edge [ITEMS];
+  int release_id [ITEMS];
+  bit release_open = 0;
+  int gi_index = 0;
+
+  initial begin
+    cell_valid = 0;
+    cell_data = 0;
+    cell_first = 0;
+    carrier_ready = 1;
+    ifft_valid = 0;
+    ifft_data = 0;
+    ifft_last = 0;
+    gi_ready = 1;
+    for (int i = 0; i < IDS; i++) begin
+      ifft_kind[i] = NORMAL;
+      ifft_arg[i] = 0;
+      ifft_not_before[i] = 0;
+      first_cell_edge[i] = -1;
+      carrier_done_edge[i] = -1;
+      fill_first_edge[i] = -1;
+      filled_edge[i] = -1;
+    end
+  end
+
+  // PROGRAM
+  task automatic offer_symbol(input int id, input bit opens_subframe, input int not_before);
+    cell_id[cell_items] = id;
+    cell_opens[cell_items] = opens_subframe;
+    cell_at[cell_items] = not_before;
+    cell_items++;
+  endtask
+
+  // The waiting symbol is taken back before any of its cells is accepted. This breaks the
+  // valid/ready rule on purpose: it stands for an upstream that is stopped and restarted.
+  task automatic withdraw();
+    withdraw_asked = 1;
+    while (withdraw_asked)
+      @(posedge clk);
+  endtask
+
+  function automatic int ifft_length(input int id);
+    if (ifft_kind[id] == EARLY_LAST)
+      return ifft_arg[id] + 1;
+    return N;
+  endfunction
+
+  // CELLS
+  always @(posedge clk) begin
+    bit offer;
+    if (rst_n && cell_valid && cell_ready) begin
+      if (cell_offset == 0) begin
+        first_cell_edge[cell_id[cell_item]] = cycle;
+        started[starts] = cell_id[cell_item];
+        starts++;
+      end
+      cell_offset++;
+      if (cell_offset == cells_per_symbol) begin
+        cell_item++;
+        cell_offset = 0;
+      end
+      cell_valid <= 0;
+    end
+    if (withdraw_asked) begin
+      if (cell_offset == 0 && cell_item < cell_items && cycle >= cell_at[cell_item])
+        cell_item++;
+      else if (cell_offset != 0)
+        fail("withdraw asked inside a symbol");
+      withdraw_asked = 0;
+      cell_valid <= 0;
+    end else if (!cell_valid || cell_ready) begin
+      offer = cell_item < cell_items && cycle >= cell_at[cell_item];
+      if (offer) begin
+        cell_valid <= 1;
+        cell_data <= {12'h555, 12'(cell_id[cell_item] * 64 + cell_offset % 64)};
+        cell_first <= cell_offset == 0 && cell_opens[cell_item];
+      end else begin
+        cell_valid <= 0;
+      end
+    end
+  end
+
+  // CARRIERS
+  // Each symbol's carriers must hold exactly its cells, which carry Q = 0x555 and so stand apart
+  // from the real pilots.
+  always @(posedge clk) begin
+    if (rst_n && carrier_valid === 1'b1) begin
+      if (carrier_data[27:14] == 14'h0555)
+        data_carriers++;
+      if (carrier_last !== (carrier_index == N - 1))
+        fail($sformatf("carrier_last %b at carrier %0d", carrier_last, carrier_index));
+      carrier_index++;
+      if (carrier_index == N) begin
+        if (carrier_symbols >= starts) begin
+          fail("carriers of a symbol whose first cell was never taken");
+        end else begin
+          if (data_carriers != cells_per_symbol)
+            fail($sformatf("symbol %0d had %0d data carriers, not %0d", started[carrier_symbols], data_carriers,
+                           cells_per_symbol));
+          carrier_done_edge[started[carrier_symbols]] = cycle;
+          ifft_queue[ifft_items] = started[carrier_symbols];
+          ifft_items++;
+        end
+        carrier_symbols++;
+        carrier_index = 0;
+        data_carriers = 0;
+      end
+    end
+  end
+
+  // IFFT
+  // A symbol's samples are offered once its last carrier has been out for the latency and not
+  // before its own start edge, and then held until taken. After an early last the source goes
+  // on with the next symbol. A missing last sends the 8,192 samples without the flag.
+  always @(posedge clk) begin
+    bit offer;
+    int id;
+    if (rst_n && ifft_valid && ifft_ready) begin
+      id = ifft_queue[ifft_item];
+      if (ifft_index == 0 && !discarding)
+        fill_first_edge[id] = cycle;
+      if (ifft_index == N - 1 && !discarding)
+        filled_edge[id] = cycle;
+      ifft_index++;
+      if (ifft_index == ifft_length(id)) begin
+        discarding = ifft_kind[id] == MISSING_LAST;
+        ifft_item++;
+        ifft_index = 0;
+      end
+    end
+    if (!ifft_valid || ifft_ready) begin
+      offer = 0;
+      if (ifft_item < ifft_items) begin
+        id = ifft_queue[ifft_item];
+        offer = ifft_index > 0
+                || cycle >= carrier_done_edge[id] + ifft_latency && cycle >= ifft_not_before[id];
+      end
+      if (offer) begin
+        ifft_valid <= 1;
+        ifft_data <= sample(id, ifft_index);
+        ifft_last <= ifft_index == ifft_length(id) - 1 && ifft_kind[id] != MISSING_LAST;
+      end else begin
+        ifft_valid <= 0;
+      end
+    end
+  end
+
+  // GUARD INTERVAL
+  always @(posedge clk) begin
+    int id;
+    if (rst_n && gi_valid === 1'b1) begin
+      id = gi_data[27:16];
+      if (gi_data[31:29] != 3'b010 || gi_data[28] != 1'(CHAIN))
+        fail($sformatf("gi sample %h is no sample of this chain", gi_data));
+      if (!release_open) begin
+        release_open = 1;
+        release_edge[released] = cycle;
+        release_id[released] = id;
+        gi_index = 0;
+      end
+      if (id != release_id[released] || gi_data[15:0] != 16'(gi_index))
+        fail($sformatf("release %0d (symbol %0d) sample %0d is symbol %0d sample %0d", released, release_id[released],
+                       gi_index, id, gi_data[15:0]));
+      if (gi_last !== (gi_index == N - 1))
+        fail($sformatf("gi_last %b at sample %0d", gi_last, gi_index));
+      gi_index++;
+      if (gi_index == N) begin
+        released++;
+        release_open = 0;
+      end
+    end
+  end
+endmodule
