@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-``make signoff`` ran on a fresh clone of commit e283edf, tagged v1.0, with
+``make signoff`` ran on a fresh clone of commit e283edf (release 1.0), with
 ``build`` a link to an empty folder under ``/var/cache``. It rebuilt every
 stage from the RTL to the GDS and the hand-off views (the view check passed
 22 items), then ran the whole sign-off at four jobs in 46 minutes. The
