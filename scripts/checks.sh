@@ -30,6 +30,8 @@ step equivalence make equivalence
 step early make early
 step floorplan make check-floorplan
 step xcheck make xcheck
+step eco-function make eco-function
+step eco-early make eco-early
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

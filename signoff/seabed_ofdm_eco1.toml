@@ -220,3 +220,11 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 230
+
+# The six late-symbol runs of release 1.1, on a third top built from the same bench
+[[extra_bench]]
+top = "seabed_ofdm_late_tb"
+files = ["build/seabed_ofdm_eco1/src/tb/seabed_ofdm_late_tb.sv"]
+inc = ["build/seabed_ofdm_eco1/src/tb"]
+plusargs = ["+test=late_start", "+test=late_mimo", "+test=late_partner", "+test=late_disable", "+test=late_reset",
+            "+test=late_clear"]
