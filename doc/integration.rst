@@ -39,6 +39,28 @@ first strobe after its last sample has been written. In MIMO both chains
 release on the same strobe. Tests may strobe early with a lower iteration
 limit.
 
+Release 1.1 and what changed for the chip
+-----------------------------------------
+
+The chip takes release 1.1, the released 1.0.1 layout with the late-symbol
+flag added as a functional ECO. Nothing changes at the pins: the same ports
+on the same edges and layers, the same outline and the same timing
+constraints. Each chain's STATUS register gains the sticky bit [4]
+``symbol_late`` (write 1 to clear), set by a strobe that releases no symbol
+once the chain is in step (interface notes, Registers, Late symbols).
+Software in a single-frequency network should read and clear it after each
+strobe interval, since a set bit means the transmitter now sends one symbol
+late. L, D and every other register field are as in 1.0.
+
+Known weaknesses of the release rules (design review, R4-3 to R4-7): across a
+switch between SISO and MIMO, a chain 1 pause, or an early or missing IFFT
+last in MIMO, the two chains can leave one symbol apart for good, and a
+switch to SISO with no cell on chain 1 stops chain 0's releases
+(``tests/probes``). The one switch from SISO to MIMO that the probes found
+paired was the one whose first MIMO cells came after the strobe of the last
+SISO symbol. In MIMO, a set ``symbol_late`` or IFFT error bit may mean the
+chains have lost their pairing, which only a core reset restores.
+
 Clocks and resets
 -----------------
 
@@ -78,7 +100,10 @@ Hand-off views
 ``make views`` writes the block's views from the final database and then
 checks them against each other and against the GDS. It depends on
 ``make gds``. The GDS stays in ``build/seabed_ofdm/``, and every other view
-is written to ``build/seabed_ofdm/views/``. From a routed database the whole
+is written to ``build/seabed_ofdm/views/``. ``make eco-views`` writes the
+same set for release 1.1 into ``build/seabed_ofdm_eco1/`` and
+``build/seabed_ofdm_eco1/views/``, by the same rules and the same check;
+those are the views that the chip takes. From a routed database the whole
 set takes under a minute, most of it in the GDS merge.
 
 .. list-table::
