@@ -43,6 +43,13 @@ proc centre {iterm} {
   list $x $y
 }
 
+# Synthesis names a register of a bus "name[3]$...", and the database keeps the bracket escaped,
+# as the DEF and SPEF writers expect.
+proc db_name {name} {
+  if {[string first "\\\[" $name] >= 0} { return $name }
+  string map [list "\[" "\\\[" "\]" "\\\]"] $name
+}
+
 # The database's net for a reference of the patch: a register's pin, a net that the start
 # design already has, an input port, or a net of the copied cones.
 set cone_nets {}
@@ -57,7 +64,7 @@ proc net_of {reference} {
       return $net
     }
     register - new_register {
-      set name [dict get $reference $kind]
+      set name [db_name [dict get $reference $kind]]
       set inst [[block] findInst $name]
       if {$inst eq "NULL"} { error "register $name is not in the database" }
       set iterm [$inst findITerm [dict get $reference pin]]
@@ -87,7 +94,7 @@ proc net_of {reference} {
 set registers {}
 foreach register [dict get $patch registers] {
   regsub {^sg13g2_dfrbp(q?)_(\d)$} [dict get $register master] {sg13g2_sdfrbp\1_\2} twin
-  set inst [odb::dbInst_create [block] [$db findMaster $twin] [dict get $register name]]
+  set inst [odb::dbInst_create [block] [$db findMaster $twin] [db_name [dict get $register name]]]
   lappend registers $inst
 }
 
@@ -115,7 +122,7 @@ foreach register [dict get $patch registers] inst $registers {
 # ENDPOINTS
 set old_nets {}
 foreach endpoint [dict get $patch endpoints] {
-  set iterm [[[block] findInst [dict get $endpoint name]] findITerm [dict get $endpoint pin]]
+  set iterm [[[block] findInst [db_name [dict get $endpoint name]]] findITerm [dict get $endpoint pin]]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     $iterm disconnect
