@@ -9,16 +9,16 @@ seabed_ofdm,bench_release_checks,6
 seabed_ofdm,bench_release_delay_max,4224
 seabed_ofdm,bench_release_delay_min,4224
 seabed_ofdm,bench_symbol_cycles,82942
-seabed_ofdm,cell_area_um2,1.05179e+06
+seabed_ofdm,cell_area_um2,1.06258e+06
 seabed_ofdm,core_area_um2,7.72717e+06
 seabed_ofdm,die_area_um2,7.85641e+06
 seabed_ofdm,excepted_endpoints,5342
 seabed_ofdm,exceptions,10
-seabed_ofdm,hold_slack_ns,0.051477
+seabed_ofdm,hold_slack_ns,0.048419
 seabed_ofdm,max_delays_ns,75.293
 seabed_ofdm,period_ns,11.764
-seabed_ofdm,power_mw,34.8064
-seabed_ofdm,setup_slack_ns,1.92622
+seabed_ofdm,power_mw,34.7317
+seabed_ofdm,setup_slack_ns,1.90092
 seabed_ofdm,synth_cells,57306
 seabed_ofdm,timed_endpoints,39269
-seabed_ofdm,wire_length_um,4.23543e+06
+seabed_ofdm,wire_length_um,4.28293e+06
