@@ -8,6 +8,15 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 
+# Release 1.1, the late-symbol flag as a functional ECO on the routed 1.0.1 database
+ECO := $(DESIGN)_eco1
+ECO_BUILD := build/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
+ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach master,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(PLATFORM_DIR)/lib/$(master)_slow_1p08V_125C.lib)
+
 include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk scripts/scan_flush.mk scripts/gating_ratio.mk scripts/power_shares.mk scripts/mutant_proofs.mk tests/probes/probes.mk
@@ -328,14 +337,6 @@ reset-tree: $(VIEWS)/$(DESIGN)_min.spef $(VIEWS)/$(DESIGN)_typ.spef $(VIEWS)/$(D
 # The released layout stays as built above. The ECO's RTL and bench are patches in eco/, applied to
 # a copy; the patched RTL is synthesized with the same script, the changed registers' cones are
 # found by comparing the two netlists, and flow/eco_edit.tcl builds them into the routed database.
-ECO := $(DESIGN)_eco1
-ECO_BUILD := build/$(ECO)
-ECO_SRC := $(ECO_BUILD)/src
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
-ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach master,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,$(PLATFORM_DIR)/lib/$(master)_slow_1p08V_125C.lib)
-
 .PHONY: eco eco-views eco-own-checks eco-function eco-early own-checks
 eco: $(ECO_BUILD)/final.def
 	@cat $(ECO_BUILD)/reports/1_edit.txt
