@@ -58,6 +58,41 @@ tree and the ``scan_en`` tree with room for one more pin, behind
 flop apart, as at 1.0.1, took scan wires of 1.1 and 2.0 mm in a trial, so
 the chains were allowed one more flop of spread.
 
+One more fault showed in the first whole sign-off of the ECO: the new
+registers had come in under their synthesis names with raw brackets
+(``u_core_regs.in_step[0]$_DFF_PP0_``), where the database escapes every
+other bus register's brackets. The DEF and SPEF readers took the brackets as
+a bus bit, and the parasitics check found 24 nets around the new registers
+(their clock leaves, scan links and D nets) with partial parasitics::
+
+    FAIL  parasitics   0 of 3 items passed
+            fail slow_1p08V_125C: 24 of 67034 loaded nets have no or partial parasitics
+            (unrouted or open?): clknet_leaf_20__0626_, clknet_leaf_24__0626_, ...
+
+The ECO now names them with escaped brackets, and the check passes.
+
+Sign-off of the ECO configuration
+---------------------------------
+
+The whole run of ``signoff/seabed_ofdm_eco1.toml`` with ``--record``, in the
+working tree at commit b1de5eb, passed every check but mutants::
+
+    PASS  frozen       6 of 6 items passed
+            note: placement: frozen.except allows 17 changes
+    PASS  equiv        6 of 6 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  slack        39 of 39 items passed
+    FAIL  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+    SIGNOFF FAIL seabed_ofdm_eco1 (not signed off): 29 passed; failed: mutants
+
+Its figures: cells added 55, removed 17, resized 0, moved 0, nets rerouted
+188; setup +1.901 ns and hold +0.049 ns; 52,719 logic cells and 8,303
+registers; power 34.74 mW on the workload. The mutants draw on the patched RTL
+has the released RTL's survivors (the kernel sweep end count is number 32
+here), so the miss is listed for this configuration too. The release run
+(``runs/release-2.rst``) repeats all of it from a clean checkout.
+
 Timing before and after
 -----------------------
 
