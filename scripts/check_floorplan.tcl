@@ -220,7 +220,7 @@ foreach {match low top} $ranges {
 judge $within "the flow routes signals no higher than Metal5 ([lmap {m l t} $ranges {string cat $l-$t}])"
 
 # SCAN CHAINS
-# Nine chains from scan_in to scan_out through buffers: 0 to 7 on core_clk, 8 on fabric_clk,
+# Nine chains from scan_in to scan_out through buffers and inverter pairs: 0 to 7 on core_clk, 8 on fabric_clk,
 # at most 1,000 flops each, every scan flop on one chain.
 proc driver_of {net} {
   foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
@@ -236,20 +236,24 @@ proc clock_port {net} {
   if {[regexp {^sg13g2_(buf|inv)_} $master]} { return [clock_port [[$inst findITerm A] getNet]] }
   return ""
 }
-# Loads of a net, looking through buffers.
-proc loads_of {net} {
+# Loads of a net, looking through buffers, and through inverters in pairs, which the routed
+# layout's repairs put on some scan links.
+proc loads_of {net {inverted 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf_|dlygate|inv_)} $master]} {
       set output [lindex [lmap i [$inst getITerms] { if {![$i isOutputSignal]} continue; set i }] 0]
-      if {[$output getNet] ne "NULL"} { lappend found {*}[loads_of [$output getNet]] }
-    } else {
+      if {[$output getNet] ne "NULL"} {
+        lappend found {*}[loads_of [$output getNet] [expr {$inverted ^ [string match sg13g2_inv_* $master]}]]
+      }
+    } elseif {!$inverted} {
       lappend found $iterm
     }
   }
-  foreach bterm [$net getBTerms] { lappend found $bterm }
+  if {!$inverted} { foreach bterm [$net getBTerms] { lappend found $bterm } }
   return $found
 }
 
