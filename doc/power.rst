@@ -89,6 +89,14 @@ synchronizers and each chain's gate control. That is 0.20 mW of clock tree
 and 0.08 mW else. An offered cell or IFFT sample wakes the chain in one
 edge, and neither L nor D moves.
 
+Release 1.1 (run ``release-2``, ``runs/release-2.rst``), on the ECO's
+routed, extracted netlist with the same runs: idle 0.245 mW, 0.6 % of the
+39.40 mW full load, and SISO 9.55 mW, 24.2 %; SRAMs 23.5 mW at full load as
+before. The late-symbol flag adds four flops behind the register side's gate,
+which one strobe a window wakes, so the shares are those of release 1.0.1
+(0.244 mW and 9.55 mW of 39.39 mW in the same run). Against release 1.0 the
+reset trees took the idle clock power from 0.203 to 0.161 mW.
+
 Clock gating
 ------------
 

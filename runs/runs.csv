@@ -20,3 +20,9 @@ port-registers,final,1.903,0,0.052,0,0,4074105,66259
 signoff-timing-2,signoff,1.926,0,0.051,0,,4074105,66259
 signoff-layout-2,signoff,1.926,0,0.051,0,0,4074105,66259
 release-1,signoff,1.926,0,0.051,0,0,4074105,66251
+reset-tree,final,1.892,0,0.073,,0,4084901,66283
+signoff-timing-3,signoff,1.901,0,0.048,0,,,
+eco1-edit,final,1.892,0,0.073,,0,4085418,66321
+eco1-record,signoff,1.901,0,0.049,0,0,4085418,66313
+release-2,signoff,1.901,0,0.048,0,0,4084901,66275
+release-2-eco1,signoff,1.901,0,0.049,0,0,4085418,66313
