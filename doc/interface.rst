@@ -130,20 +130,98 @@ Edges are counted at ``core_clk``. The figures below are exact.
    * - carriers of a symbol with ``cell<N>_valid`` held high
      - 8,192 consecutive cycles
 
-The block releases a symbol on the first strobe sampled after the edge that
-took the symbol's last sample (in MIMO, the later of both chains' last
-samples).
+The block releases a SISO symbol on the first strobe sampled after the edge
+that took the symbol's last sample, and both halves of a MIMO symbol on the
+first strobe after the later of the two chains' last samples (Symbol
+pairing below).
 
 Ready at rest. Outside a symbol ``cell<N>_ready`` is low: the block samples
 a waiting cell's first flag before it takes the cell, and then raises ready
 only for data carriers. While no fill has taken its first sample,
-``ifft<N>_ready`` is low until ``ifft<N>_valid`` is offered. With valid first
+``ifft<N>_ready`` is low until ``ifft<N>_valid`` is offered, and it stays
+low on a disabled chain with no symbol outstanding. With valid first
 sampled high at edge t, ready rises at edge t (the sample is taken at t + 1)
 on a chain whose clock runs, and at edge t + 1 (taken at t + 2) on a chain
 at rest. Senders must therefore offer valid without waiting for ready, as
 the valid/ready rule asks. Within a fill ready stays high but for the skid
 rule in the specification. These edges come before a symbol's first cell or
 sample and change neither L nor D.
+
+Symbol pairing
+~~~~~~~~~~~~~~
+
+From release 1.2 a symbol is released by the rule of its own subframe, that
+is by the set in force at its first cell, whatever set applies when it
+leaves. A SISO symbol leaves on the first strobe after its arrival. The two
+halves of a MIMO symbol leave on the same strobe, the first after the later
+half arrived, and the chains pair on which symbol each buffer holds (the
+specification, Symbol pairing). A half whose partner was discarded or never
+sent leaves alone on the first strobe after its arrival. The table gives the
+outcome for each case, with an upstream that runs one symbol ahead of the
+buffer: each symbol's first cell comes 5,000 edges before the strobe that
+releases the symbol ahead of it, and the IFFT offers a symbol's samples 64
+edges after its last carrier. Subframe A ends with P = A2, which leaves at
+strobe 3 when nothing goes wrong. The set is committed at strobe 1 and takes
+effect at B0's first cell on chain 0. x/y is the symbol on ``gi0`` and
+``gi1`` at strobes 1, 2 and on, and ``-`` is no release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Sequence from strobe 1
+     - Rule
+   * - SISO to MIMO, B0's first cell before or after P's strobe
+     - A0/- A1/- A2/- B0/B0 B1/B1 B2/B2
+     - P is SISO and leaves alone at its strobe; B0 is MIMO on both chains
+       with the same number
+   * - MIMO to SISO, one chain's half of P arrives after P's strobe, with or
+       without a cell of B on chain 1
+     - A0/A0 A1/A1 -/- A2/A2 B0/- B1/- B2/-
+     - P is MIMO and waits for its late half; chain 1, disabled at chain 0's
+       take, still fills P; B0 leaves one strobe late behind P
+   * - MIMO to SISO, both halves of P in time, no cell of B on chain 1
+     - A0/A0 A1/A1 A2/A2 B0/- B1/- B2/-
+     - chain 1 takes the set without a cell, so ``mimo`` plays no part and
+       chain 0 goes on releasing
+   * - SISO to off, P's fill after P's strobe
+     - A0/- A1/- -/- A2/- -/- -/-
+     - P leaves on the strobe after its arrival; B0's first cell stays at the
+       port of the disabled chain
+   * - MIMO to off, chain 1's half of P after P's strobe
+     - A0/A0 A1/A1 -/- A2/A2 -/- -/-
+     - both halves of P leave together
+   * - chain 1 disabled at B0 and enabled again 1,000 edges later, its half
+       of P in its fill at B0, or waiting at its IFFT port with B0's first
+       cell 6,000 edges after strobe 2 (A1 still held); chain 0 runs B0 to
+       B2 alone; C on both chains, C0's first cell before or after B2's
+       strobe
+     - A0/A0 A1/A1 A2/A2 B0/- B1/- B2/- C0/C0 C1/C1 C2/C2
+     - the disabled chain fills and releases P with chain 0; B2 is SISO and
+       leaves at its strobe; C0 is MIMO on both chains with the same number
+   * - as above, but chain 1's half of P still at its IFFT port when it is
+       disabled 5,000 edges before strobe 3
+     - A0/A0 A1/A1 -/- A2/A2 B0/- B1/- B2/- C0/C0
+     - P's fill on chain 1 cannot end before strobe 3, so P leaves at
+       strobe 4 on both chains
+   * - SISO, or MIMO with both chains, disabled at B0 and enabled again
+       1,000 edges later, P in its fill at B0 or waiting at the IFFT port
+       with B0 6,000 edges after strobe 2
+     - A0 A1 A2 on every enabled chain at strobes 1 to 3, then B0 and the
+       rest of the upstream's symbols from the first strobe after B0 arrives
+     - P leaves at its strobe; B0's first cell waits at chain 0's port while
+       the chains are off and opens the next subframe when the set enables
+       them again
+   * - MIMO, chain 0's A2 ends with an early ``ifft0_last``
+     - A0/A0 A1/A1 -/A2 A3/A3 A4/A4 A5/A5
+     - chain 0 discards A2, so chain 1's A2 leaves alone at its strobe
+   * - MIMO, chain 0's A2 has no ``ifft0_last`` and A3 follows it
+     - A0/A0 A1/A1 A2/A2 -/A3 A4/A4 A5/A5
+     - chain 0 keeps A2 and discards A3 up to its last, so chain 1's A3
+       leaves alone
+
+Every release carries one whole symbol, D holds for it, and L holds for
+every cell.
 
 Registers
 ---------
@@ -165,8 +243,9 @@ Fabric domain (always served):
    * - 0x0000
      - ID
      - RO
-     - 0x5EB00100
-     - block identity and version
+     - 0x5EB00102
+     - [31:16] block identity 0x5EB0, [15:8] major and [7:0] minor release
+       (1.2)
    * - 0x0004
      - CONTROL
      - RW
@@ -253,8 +332,8 @@ core is not running):
      - RO
      - [15:0] subframe count of the chain
 
-Late symbols (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Late symbols
+~~~~~~~~~~~~
 
 In release 1.0 a strobe that finds no arrived symbol is ignored, and the
 symbol then leaves on the next strobe, one symbol late, with no sign at the
@@ -270,7 +349,8 @@ and releases no symbol on that strobe. Strobes before the first release are
 the normal start and set nothing. The bit is cleared only by a STATUS write
 with bit 4 set (byte 0 strobed) or by the core reset. The fabric reset does
 not change it, and nothing else at the ports or registers changes with the
-bit: L, D, the release rule and every other field stay as in release 1.0.
+bit. From release 1.2 "releases no symbol" follows the pairing rule (Symbol
+pairing above).
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +358,7 @@ bit: L, D, the release rule and every other field stay as in release 1.0.
    * - Strobe at edge s, chain active
      - ``symbol_late``
      - Reason
-   * - with an arrived symbol, also during a pass
+   * - with an arrived symbol that is released on it, also during a pass
      - unchanged
      - the symbol is released, and the chain is in step from then on
    * - during a fill, in step
@@ -295,10 +375,13 @@ bit: L, D, the release rule and every other field stay as in release 1.0.
      - counts as k strobes
      - the pin carries a one-cycle pulse, so the extra strobes find nothing
        arrived
-   * - MIMO, one chain's symbol arrived and the other's not
+   * - MIMO, one chain's half arrived and the other half still to come
      - set at s + 1 in each chain that is in step
-     - a MIMO symbol arrives when both chains have their last sample, so
-       neither chain releases, and both leave together on the next strobe
+     - neither chain releases, and both halves leave together on a later
+       strobe
+   * - MIMO, a half whose partner was discarded or never sent
+     - unchanged
+     - the half is released alone
    * - before the chain's first release since the core reset or since it
        became active
      - unchanged
@@ -349,6 +432,20 @@ Where requests meet
    * - commit during a symbol
      - pilot settings switch at the first symbol of subframe S on both
        chains, tone-reservation settings at each chain's next fill
+   * - set that disables chain 1 while chain 1 is inside a symbol
+     - chain 1 finishes that symbol's carriers and takes the set at the next
+       edge; it starts no symbol after chain 0 has taken the set
+   * - set that disables chain 1 while a cell of subframe S waits at
+       ``cell1_valid``
+     - chain 1 takes the set without taking the cell, which stays at the
+       port
+   * - IFFT samples offered to a disabled chain
+     - taken while a symbol sent before the chain was disabled is
+       outstanding, and that symbol is filled and released by its own rule;
+       with none outstanding ``ifft<N>_ready`` stays low
+   * - MIMO half that arrives while the other chain holds a later symbol
+     - released alone on the next strobe; the later symbol waits for its own
+       partner
    * - two commits before the first set is taken
      - the later set wins, and the earlier one may never be applied; once
        one chain has taken a set, a later set waits until the other chain

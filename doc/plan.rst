@@ -481,61 +481,117 @@ run (run record ``lanes-one``).
 
 The pass controller runs this cycle per chain: drain of the previous symbol,
 fill, passes, then a wait for the strobe. A symbol has arrived when its last
-sample has been written. In MIMO a symbol has arrived when both chains have
-written their last sample, so both release on the same strobe.
+sample has been written, and a MIMO symbol when its later half has arrived.
+Which strobe releases it depends on its mode and, in MIMO, on the other
+chain's half of the same symbol, as set out under Symbol pairing below.
 
 Release. Counting the edge at which ``symbol_strobe`` is sampled high as
-edge 0, a chain with an arrived symbol has ``gi<N>_valid`` sampled high
-first at edge D, whatever the pass count. D = 4,224 with two lanes and 8,320
-with one, that is one pass plus the drain pipeline. A strobe lets a running
-pass finish and starts no new one. A strobe with no arrived symbol does
-nothing, which is the normal case at start-up and during a fill.
+edge 0, a chain that releases a symbol on that strobe has ``gi<N>_valid``
+sampled high first at edge D, whatever the pass count. D = 4,224 with two
+lanes and 8,320 with one, that is one pass plus the drain pipeline. A strobe
+lets a running pass finish and starts no new one. A strobe that releases
+nothing on a chain does nothing there, which is the normal case at start-up
+and during a fill.
 
-Late-symbol flag (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Symbol pairing
+~~~~~~~~~~~~~~
 
-Release 1.1 adds the sticky STATUS bit ``symbol_late``, whose cases are
-fixed in the interface notes (Registers, Late symbols). It is added to the
-released 1.0 layout as a functional ECO, so the logic sits where the rest of
-the STATUS bits already are, in ``core_regs`` on the register side, and
-takes only signals that already cross its boundary or lie next to it:
+Release 1.2 pairs the halves of a MIMO symbol on which symbol each buffer
+holds, not only on both buffers being full. Release 1.0 formed ``mimo`` from
+both inserters' applied enables and released a chain when its buffer and,
+in MIMO, the other chain's buffer were full. A mode change, a pause of one
+chain or a symbol lost on one chain then left the antennas one symbol apart
+until a core reset (design review R4-3 to R4-7).
 
-* ``strobe``, the strobe pin register ``strobe_q``, which the pass
-  controllers already share.
-* ``arrived[N]``, as the pass controller forms it: ``fill_done[N]`` and, in
-  MIMO (``mimo``), the partner's ``fill_done``. ``fill_done`` is high from
-  the edge after a symbol's last sample is written until the edge after the
-  strobe that releases it, so it is low during that symbol's last pass and
-  its drain. A strobe releases chain N's symbol exactly when ``strobe`` and
-  ``arrived[N]`` are high together.
-* ``chain_active[N]``, the inserter's applied enable (STATUS [11]).
+Symbol numbers. Each inserter numbers the symbols it starts, modulo 16.
+Chain 0 adds one at every symbol it starts. A disabled chain 1 copies chain
+0's number of the last symbol that chain 0 started. Chain 1's first symbol
+after it is enabled gets the number of chain 0's first symbol of subframe S:
+when chain 0 took the set at that symbol's first cell, chain 1 keeps the
+copied number, as its subframe count keeps chain 0's count (Configuration).
+When chain 0 was disabled and took the set at once, chain 1 adds one, as
+chain 0 does at its next symbol. From then on each chain adds one at every
+symbol it starts, so both chains give every symbol of a MIMO subframe the
+same number.
 
-Two flops a chain hold the state, sampled at every edge of the register
-side's clock::
+Tags. At the edge that starts a symbol, the inserter pushes the symbol's tag
+into its chain's tag queue: the number and the mode. The mode is MIMO when
+the set in force at the symbol's first cell enables both chains and SISO
+otherwise, so every symbol of chain 1 is MIMO. The queue holds the tags of
+up to four outstanding symbols, started by the inserter and not yet ended at
+the buffer. An IFFT holds at most two symbols (one taking carriers, one
+offering samples), so with the symbol at the inserter at most three are
+outstanding. A symbol started while four are outstanding gets no tag.
 
-    in_step[N]     <= chain_active[N] & (in_step[N] | (strobe & arrived[N]))
-    late[N]         = strobe & chain_active[N] & in_step[N] & ~arrived[N]
+The buffer ends an IFFT symbol, and takes the oldest tag from the queue, at
+each of these edges:
+
+* the edge that writes sample 8191, with or without ``ifft<N>_last``, which
+  keeps the symbol;
+* the edge that takes an early ``ifft<N>_last``, which discards the samples
+  taken so far;
+* the edge that takes the ``ifft<N>_last`` that ends the samples discarded
+  after a missing last. These samples are treated as a symbol of their own,
+  because an IFFT that drops a last flag goes on with the next symbol.
+
+A kept symbol holds its tag while it is in the buffer. A symbol that ends
+with the queue empty is untagged, which happens when the IFFT returns more
+symbols than it was sent. The number of the last ended tag is visible to the
+other chain, with a valid bit that the core reset clears, and that is also
+cleared while the chain is disabled with nothing outstanding, filling or
+held, so that a stale number never reads as a later one.
+
+Pairing assumes that the IFFT returns every symbol it is sent, in order, and
+nothing else. An IFFT that still holds a symbol from before a core reset of
+the block alone breaks that: the stale symbol takes the tag of the first
+symbol sent after the reset, and the chain's tags stay one place early until
+its IFFT returns no more symbols than it was sent. The IFFT should therefore
+be reset or emptied with the block.
+
+Release rule. At a strobe, a chain with an arrived symbol and no release in
+hand releases it when one of these holds:
+
+* the symbol is SISO or untagged;
+* the symbol is MIMO and the other chain holds an arrived, tagged symbol with
+  the same number. Both chains then release on this strobe;
+* the symbol is MIMO and its other half can no longer arrive: the other
+  chain's last ended number is valid and is this symbol's number or up to
+  seven later (modulo 16), and the other chain does not hold an arrived
+  symbol with this symbol's number; or the other chain is disabled and has
+  no symbol outstanding, filling or held.
+
+Otherwise the symbol waits for a later strobe. A MIMO symbol therefore leaves
+on the first strobe after the later of its two halves arrived, and both
+halves leave together. A half whose partner was discarded (early or missing
+last) or was never sent (chain 1 stopped before that symbol) leaves alone on
+the first strobe after its arrival, and the chains pair on the same number
+again from the next symbol on.
+
+The rule changes neither L nor D, since it decides only which strobe
+releases a symbol.
+
+Late-symbol flag
+~~~~~~~~~~~~~~~~
+
+Release 1.1 added the sticky STATUS bit ``symbol_late`` as an ECO on the
+1.0.1 layout. Release 1.2 keeps the bit and its register rules and builds it
+into ``core_regs``. ``release[N]`` is the pass controller's decision above:
+high in the cycle in which ``strobe`` is high and chain N releases a symbol.
+Two flops a chain hold the state, on the register side's clock::
+
+    in_step[N]     <= chain_active[N] & (in_step[N] | release[N])
+    late[N]         = strobe & chain_active[N] & in_step[N] & ~release[N]
     sticky[4 of N] <= (sticky[4 of N] & ~clear[4 of N]) | late[N]
 
-Both reset to 0 with the core reset. The register side runs behind
-``u_core_gate``, so its wake gains two terms: the strobe itself, and a chain
-that is in step but no longer active, so that ``in_step`` is cleared at the
-next edge. Like the other wake terms they open the gate combinationally, so
-the edge after the strobe is always clocked, as an arrived symbol's chain is.
-The four new flops sit behind that gate and in the core scan chains. The idle
-state is unchanged, because one strobe in the window adds one edge of the
-register side's clock.
-
-The pin carries a one-cycle pulse. A strobe held high for k cycles counts
-as k strobes: the first may release a symbol, and the others then find
-nothing arrived and set the flag, which shows the integration fault.
+Both reset to 0 with the core reset. ``u_core_gate`` opens combinationally
+for the strobe and for a chain that is in step but no longer active. A strobe
+held high for k cycles counts as k strobes.
 
 The drain sends samples 0 to 8191 with ``gi<N>_last`` on sample 8191. The
 buffer writes the next symbol once the drain has read the last word. The
 input skid buffer can take up to two samples of the next symbol right after
 a fill ends, and ``ifft<N>_ready`` is then low until the drain of the held
-symbol is complete. A fill that has taken its first sample completes even if
-its chain is disabled meanwhile.
+symbol is complete.
 
 The IFFT ends each symbol with ``ifft<N>_last`` on sample 8191. An early
 last discards the samples taken so far, sets ``ifft_last_early`` and restarts
@@ -558,13 +614,35 @@ pending set.
   chain that is enabled by the set holds ``cell<N>_ready`` low until chain 0
   starts subframe S and then takes chain 0's count, so both chains change on
   the same subframe.
+* A set that disables chain 1 needs no cell on chain 1. Chain 1 takes it at
+  its own first cell of subframe S, which stays at the port, or at the first
+  edge at which chain 0 has taken the set and chain 1 is not inside a
+  symbol, whichever comes first. Between symbols that is at once, else at
+  the edge after its current symbol's last carrier position. It starts no
+  symbol after chain 0 has taken the set, so ``chain_active`` of chain 1
+  falls and chain 0 goes on releasing by the SISO rule.
+* A set that disables chain 0 (CHAINS = 0) is taken at chain 0's first cell
+  of subframe S, which stays at the port, because only that cell marks the
+  end of subframe S - 1. Chain 0's subframe count is then S. Chain 1 takes
+  the set as above.
+* Cells that wait at a disabled chain's port are taken once a set enables
+  the chain again, and the first of them that is marked first opens a
+  subframe. The upstream of a disabled chain must therefore stop at a
+  subframe's first cell, or offer nothing, until the chain is enabled
+  again. A chain 1 upstream that keeps offering the rest of a MIMO subframe
+  after a switch to SISO would send those symbols beside the wrong ones of
+  chain 0 later.
 * Tone-reservation settings (threshold, step, limit) apply at the start of
   each chain's next fill.
 * Chain 1 can only be enabled together with chain 0. A disabled chain
-  takes a set at once (chain 1 when chain 0 takes it) and keeps its
-  subframe count equal to chain 0's.
-* A disabled chain accepts no new cells or IFFT samples. A symbol that it has
-  already filled is still released.
+  takes an enabling set at once (chain 1 when chain 0 takes it) and keeps
+  its subframe count and symbol number equal to chain 0's.
+* A disabled chain accepts no new cells. It goes on taking IFFT samples
+  while it has a symbol outstanding, fills each such symbol and releases it
+  by the rule of its own subframe. With nothing outstanding its
+  ``ifft<N>_ready`` stays low. So a pause leaves no sample of an earlier
+  symbol at the port, and no stale symbol leaves after the chain is enabled
+  again.
 
 Kernel loads. A kernel is 4,096 register-bus writes, which is longer than the
 time between passes at full load. Software sets the chain's ``kernel_load``
@@ -829,16 +907,18 @@ fill leaves 103,101 - 16,384 = 86,717 cycles for passes and their finishing
 margin, so 16 passes of 4,200 cycles fit at two lanes (67,200) and 10 passes
 of 8,296 at one lane (82,960).
 
-Release 1.1 ECO
+Functional ECOs
 ---------------
 
-Release 1.1 adds the late-symbol flag to the routed database of release
-1.0.1 as a functional ECO, so the rest of the layout and its sign-off stand.
-The released RTL, constraints, synthesis script and layout scripts stay as
-they are, and make rebuilds the start database from them. The change lives
-in ``eco/``: the RTL and bench patches, the bench's new files and the design
-description of 1.1, which make applies to a copy under
-``build/seabed_ofdm_eco1/src``.
+A functional change to a released layout is made as an ECO on its routed
+database, so the rest of the layout and its sign-off stand. Release 1.1 was
+made this way on the 1.0.1 database (run record ``eco1``). The released RTL,
+constraints, synthesis script and layout scripts stay as they are, and make
+rebuilds the start database from them. The change lives in ``eco/`` as RTL
+and bench patches, which make applies to a copy under
+``build/seabed_ofdm_eco/src``, with its own sign-off configuration
+``signoff/seabed_ofdm_eco.toml``. Release 1.2 changes the RTL itself and is
+laid out again, so it has no ECO.
 
 The ECO stage works in four steps:
 
@@ -859,18 +939,12 @@ The ECO stage works in four steps:
   register side's clock tree, the core reset tree and the ``scan_en`` tree
   that drive fewer than eight pins, and each joins the core chain of its
   nearest register, one to a chain and only where that chain is at most one
-  flop longer than the shortest. The core chains then hold 974 to 976 flops
-  (holding them to one flop apart would have taken scan wires of 1 to 2 mm).
+  flop longer than the shortest.
 * The nets whose pins changed lose their wires and are routed again
   incrementally, then antennas are checked and the fill is put back.
 
-For this change the comparison finds 14 changed endpoints: the D, clock and
-reset pins of the four new flops, the enable of ``u_core_gate``, and
-``u_sync.reply_rdata[4]``, which takes STATUS bit 4 across to the fabric.
-The patch holds 4 registers and 48 copied cells, and three start nets that
-the cones push past the library's fanout limit of eight each get a buffer.
-The ECO configuration's goals follow from that: 52 to 60 cells added (the
-patch, the fanout buffers and room for five antenna diodes), no start cell
-moved, and at most 230 rerouted nets, 1.5 times the 152 nets whose pins
-change. Its [frozen] table keeps ports, pins, pin order, outline and
-placement, and lists the 17 cells that the copied cones replace.
+The ECO configuration's goals follow from the change: the cells that the
+patch and the fanout buffers need plus room for antenna diodes, no start
+cell moved, and rerouted nets at most 1.5 times the nets whose pins change.
+Its [frozen] table keeps ports, pins, pin order, outline and placement, and
+lists the cells that the copied cones replace.
