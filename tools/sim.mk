@@ -7,7 +7,8 @@ SIM_TOP := seabed_ofdm_tb
 SIM_BENCH := tb/seabed_ofdm_tb.sv
 SIM_HEADERS := $(wildcard tb/*.svh)
 SIM_RUNS ?= workload siso4 idle latency strobe regs core_reset fabric_reset pilots errors mimo_align patterns \
-            wake_together wake_alone wake_window wake_mimo wake_axi wake_reset
+            wake_together wake_alone wake_window wake_mimo wake_axi wake_reset \
+            late_start late_mimo late_partner late_disable late_reset late_clear
 SIM_PERIOD := 11.764
 SIM_JOBS ?= 4
 
@@ -49,11 +50,12 @@ $(SIM_BUILD)/verilator/%.log: $(SIM_BUILD)/verilator/bench FORCE
 	@$< +test=$* +period_ns=$(SIM_PERIOD) > $@ 2>&1; $(call verdict,verilator $*)
 
 # POPPY
-# The wake-up runs take the bench's second top, as in the sign-off. Verilator runs them on its one
-# build of the first top, whose body is the same.
+# The wake-up and late-symbol runs take the bench's second and third tops, as in the sign-off.
+# Verilator runs them on its one build of the first top, whose body is the same.
 POPPY_FLAGS := -DFUNCTIONAL +incdir+tb
 POPPY_BENCH := --top $(SIM_TOP) $(SIM_BENCH)
 $(SIM_BUILD)/poppy/wake_%.log: POPPY_BENCH := --top seabed_ofdm_wake_tb tb/seabed_ofdm_wake_tb.sv
+$(SIM_BUILD)/poppy/late_%.log: POPPY_BENCH := --top seabed_ofdm_late_tb tb/seabed_ofdm_late_tb.sv
 
 $(SIM_BUILD)/poppy/%.log: $(SIM_RTL) $(SIM_BENCH) $(SIM_HEADERS) FORCE
 	@mkdir -p $(SIM_BUILD)/poppy
