@@ -8,8 +8,8 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 
-# Release 1.1, the late-symbol flag as a functional ECO on the routed 1.0.1 database
-ECO := $(DESIGN)_eco1
+# A functional ECO on the routed database of this build, from the patches in eco/
+ECO := $(DESIGN)_eco
 ECO_BUILD := build/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
@@ -19,7 +19,7 @@ ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 include tools/tools.mk
 include tools/sim.mk
-include tools/checks.mk scripts/scan_flush.mk scripts/gating_ratio.mk scripts/power_shares.mk scripts/mutant_proofs.mk tests/probes/probes.mk
+include tools/checks.mk scripts/scan_flush.mk scripts/gating_ratio.mk scripts/power_shares.mk scripts/mutant_proofs.mk tests/pairing/pairing.mk
 
 export DESIGN PLATFORM_DIR
 export BUILD_DIR := $(BUILD)
@@ -269,25 +269,23 @@ equivalence: $(BUILD)/7_scan_stitch.odb
 	$(EQUIV) $(BUILD)/7_scan_stitch.v $(BUILD)/equivalence $(RTL)
 
 # SIGN-OFF
-# The whole run of release 1.0.1 and of the 1.1 ECO, then the project's own checks on both final
-# netlists: scan flush, clock-gating share, four-state reset check and power shares, and the
-# floorplan check on the ECO's layout. The four parts run side by side, each writing its own log
-# under build/signoff; every part runs, and any failure fails the target.
+# The whole run, then the project's own checks on the final netlist and layout: scan flush,
+# clock-gating share, four-state reset check, power shares, the floorplan check and the pairing
+# runs on the final netlist. The parts run side by side, each writing its own log under
+# build/signoff; every part runs, and any failure fails the target.
 OWN_CHECKS := scan-flush gating-ratio xcheck-netlist power-shares
 
-signoff: $(BUILD)/$(DESIGN).gds views $(ECO_BUILD)/$(DESIGN).gds eco-views
+signoff: $(BUILD)/$(DESIGN).gds views
 	@mkdir -p build/signoff
-	@for part in full eco1 own eco1-own; do rm -f build/signoff/$$part.log build/signoff/$$part.status; done
+	@for part in full own pairing; do rm -f build/signoff/$$part.log build/signoff/$$part.status; done
 	@{ signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full > build/signoff/full.log 2>&1; \
 	  echo $$? > build/signoff/full.status; } & \
-	{ signoff run signoff/$(ECO).toml -j $(THREADS) --out build/signoff/eco1 > build/signoff/eco1.log 2>&1; \
-	  echo $$? > build/signoff/eco1.status; } & \
 	{ $(MAKE) --no-print-directory own-checks > build/signoff/own.log 2>&1; echo $$? > build/signoff/own.status; } & \
-	{ $(MAKE) --no-print-directory eco-own-checks > build/signoff/eco1-own.log 2>&1; \
-	  echo $$? > build/signoff/eco1-own.status; } & \
+	{ $(MAKE) --no-print-directory pairing-netlist > build/signoff/pairing.log 2>&1; \
+	  echo $$? > build/signoff/pairing.status; } & \
 	wait; \
 	status=0; \
-	for part in full eco1 own eco1-own; do \
+	for part in full own pairing; do \
 	  echo "=== $$part"; cat build/signoff/$$part.log; \
 	  [ "$$(cat build/signoff/$$part.status 2>/dev/null)" = 0 ] || { echo "=== $$part FAILED"; status=1; }; \
 	done; \
@@ -299,6 +297,7 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check NETLIST=$(BUILD)/$(DESIGN).v SPEF=$(BUILD)/$(DESIGN).spef \
 	    DEF=$(BUILD)/final.def || status=1; \
 	done; \
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(BUILD)/final.def || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules, which a release of a block this size leaves out, on the final GDS. They
@@ -333,10 +332,11 @@ reset-tree: $(VIEWS)/$(DESIGN)_min.spef $(VIEWS)/$(DESIGN)_typ.spef $(VIEWS)/$(D
 	    | grep -v "^\[INFO\|^\[WARNING" || exit 1; \
 	done | awk '!/^corner/ || !seen++' | tee $(BUILD)/reports/reset_tree.txt
 
-# RELEASE 1.1: THE LATE-SYMBOL FLAG AS A FUNCTIONAL ECO
+# FUNCTIONAL ECO
 # The released layout stays as built above. The ECO's RTL and bench are patches in eco/, applied to
 # a copy; the patched RTL is synthesized with the same script, the changed registers' cones are
 # found by comparing the two netlists, and flow/eco_edit.tcl builds them into the routed database.
+# Its sign-off configuration is signoff/$(ECO).toml. Release 1.2 has no ECO patch.
 .PHONY: eco eco-views eco-own-checks eco-function eco-early own-checks
 eco: $(ECO_BUILD)/final.def
 	@cat $(ECO_BUILD)/reports/1_edit.txt

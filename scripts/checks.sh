@@ -30,8 +30,7 @@ step equivalence make equivalence
 step early make early
 step floorplan make check-floorplan
 step xcheck make xcheck
-step eco-function make eco-function
-step eco-early make eco-early
+step pairing make pairing
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

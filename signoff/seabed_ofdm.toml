@@ -191,3 +191,11 @@ reason = "both senders are in the fabric domain and the far end is the core at t
 module = "pilot_tables"
 text = ["default: scattered_amplitude ="]
 reason = "the default arm answers pattern codes 12 and 13 and boosts 5 to 7, which PILOT refuses with SLVERR, so the applied set never holds them"
+
+# The six late-symbol runs, on a third top built from the same bench
+[[extra_bench]]
+top = "seabed_ofdm_late_tb"
+files = ["tb/seabed_ofdm_late_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=late_start", "+test=late_mimo", "+test=late_partner", "+test=late_disable", "+test=late_reset",
+            "+test=late_clear"]
