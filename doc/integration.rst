@@ -19,8 +19,12 @@ Streams
   in the sticky ``carrier_break`` bit. Carriers come in natural frequency
   order with DC at position 4096, so the IFFT swaps the halves.
 * IFFT samples. Each symbol is 8,192 samples ending with ``ifft<N>_last``.
-  The IFFT must hold its output while ``ifft<N>_ready`` is low, which it is
-  from the end of a fill until the drain of the previous symbol is done. It
+  The IFFT must return every symbol that it is sent, in order, and nothing
+  else, because the block pairs the halves of a MIMO symbol by the tags that
+  its inserters give the symbols they send. It should be reset or emptied
+  with the block's core reset. The IFFT must hold its output while
+  ``ifft<N>_ready`` is low, which it is from the end of a fill until the
+  drain of the previous symbol is done. It
   must offer ``ifft<N>_valid`` without waiting for ready: between symbols
   the chain's clock may stop, and ready then rises one or two edges after
   the first sample is offered. The same holds for the interleaver's
@@ -34,32 +38,38 @@ Strobe
 ------
 
 ``symbol_strobe`` is a one-cycle pulse on ``core_clk`` at the symbol rate,
-103,101 cycles for the shortest 8K symbol. A chain releases a symbol on the
-first strobe after its last sample has been written. In MIMO both chains
-release on the same strobe. Tests may strobe early with a lower iteration
-limit.
+103,101 cycles for the shortest 8K symbol. A SISO symbol leaves on the first
+strobe after its last sample has been written. Both halves of a MIMO symbol
+leave on the first strobe after the later half arrived, and a half whose
+partner was discarded leaves alone (interface notes, Symbol pairing). Tests
+may strobe early with a lower iteration limit.
 
-Release 1.1 and what changed for the chip
+Release 1.2 and what changed for the chip
 -----------------------------------------
 
-The chip takes release 1.1, the released 1.0.1 layout with the late-symbol
-flag added as a functional ECO. Nothing changes at the pins: the same ports
-on the same edges and layers, the same outline and the same timing
-constraints. Each chain's STATUS register gains the sticky bit [4]
-``symbol_late`` (write 1 to clear), set by a strobe that releases no symbol
-once the chain is in step (interface notes, Registers, Late symbols).
-Software in a single-frequency network should read and clear it after each
-strobe interval, since a set bit means the transmitter now sends one symbol
-late. L, D and every other register field are as in 1.0.
+The chip takes release 1.2, laid out again from its RTL on the same
+floorplan. Nothing changes at the pins: the same ports on the same edges and
+layers, the same outline and the same timing constraints. Against release
+1.1 the software sees these changes:
 
-Known weaknesses of the release rules (design review, R4-3 to R4-7): across a
-switch between SISO and MIMO, a chain 1 pause, or an early or missing IFFT
-last in MIMO, the two chains can leave one symbol apart for good, and a
-switch to SISO with no cell on chain 1 stops chain 0's releases
-(``tests/probes``). The one switch from SISO to MIMO that the probes found
-paired was the one whose first MIMO cells came after the strobe of the last
-SISO symbol. In MIMO, a set ``symbol_late`` or IFFT error bit may mean the
-chains have lost their pairing, which only a core reset restores.
+* ID reads 0x5EB00102.
+* Each chain's STATUS bit [4] ``symbol_late`` (write 1 to clear) is now part
+  of the RTL, with the same rules as in 1.1 under the new release rule.
+  Software in a single-frequency network should read and clear it after each
+  strobe interval, since a set bit means the transmitter sent a symbol late.
+* Symbols are released by the rule of their own subframe, and the halves of
+  a MIMO symbol pair on which symbol each buffer holds. Across a switch
+  between SISO and MIMO, a pause of chain 1, and an early or missing IFFT
+  last in MIMO, the antennas no longer stay a symbol apart, and a set that
+  disables chain 1 is taken without a cell on chain 1.
+* A disabled chain still takes the IFFT samples of the symbols it sent
+  before it was disabled, and releases them. Its upstream should stop at a
+  subframe's first cell while it is disabled, since waiting cells are taken
+  when it is enabled again.
+
+Pairing holds only while each IFFT returns exactly the symbols that it was
+sent. An IFFT that keeps a symbol from before a core reset of the block alone
+shifts that chain's tags by one until it returns no more than it was sent.
 
 Clocks and resets
 -----------------
@@ -100,11 +110,16 @@ Hand-off views
 ``make views`` writes the block's views from the final database and then
 checks them against each other and against the GDS. It depends on
 ``make gds``. The GDS stays in ``build/seabed_ofdm/``, and every other view
-is written to ``build/seabed_ofdm/views/``. ``make eco-views`` writes the
-same set for release 1.1 into ``build/seabed_ofdm_eco1/`` and
-``build/seabed_ofdm_eco1/views/``, by the same rules and the same check;
-those are the views that the chip takes. From a routed database the whole
+is written to ``build/seabed_ofdm/views/``. From a routed database the whole
 set takes under a minute, most of it in the GDS merge.
+
+The next functional ECO starts from the 1.2 database that ``make gds``
+builds. Its RTL and bench changes go into ``eco/`` as ``rtl.patch`` and
+``tb.patch`` (new bench files under ``eco/tb/``), its sign-off configuration
+into ``signoff/seabed_ofdm_eco.toml`` with the locked limits, a [frozen]
+table on ``build/seabed_ofdm/final.def`` and its own goals, and ``make eco``
+then builds it into ``build/seabed_ofdm_eco/``, with ``make eco-views`` and
+``make eco-own-checks`` as for 1.1 (the specification, Functional ECOs).
 
 .. list-table::
    :header-rows: 1

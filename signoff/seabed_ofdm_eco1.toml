@@ -1,230 +1,0 @@
-include = "signoff/seabed_ofdm.limits.toml"
-name = "seabed_ofdm_eco1"
-design = "eco/design.json"
-
-[files]
-synth = "build/seabed_ofdm_eco1/synth/seabed_ofdm.v"
-def = "build/seabed_ofdm_eco1/final.def"
-gds = "build/seabed_ofdm_eco1/seabed_ofdm.gds"
-
-# Release 1.1 is a functional ECO on the routed database of release 1.0.1, which make rebuilds
-# from the frozen RTL and scripts.
-[frozen]
-start = "build/seabed_ofdm/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_core_gate._09_", "u_core_gate._10_", "u_core_gate._11_", "u_core_gate._12_", "u_core_gate._13_",
-          "u_core_gate._14_", "u_core_gate._15_", "u_core_gate._16_", "reset_core_u_core_gate_l1_0",
-          "u_sync._1123_", "u_sync._1124_", "u_sync._1421_", "u_sync._1444_", "u_sync._1495_", "u_sync._1500_",
-          "u_sync._1501_", "u_sync._1603_"]
-reason = "release 1.1 adds the late-symbol flag to the routed 1.0.1 layout as a functional ECO, in which only new cells take free sites; the cells under except are removed because the copied cones replace them: the old enable of the register side's clock gate, the reset tree's leaf that drove only that enable, and the old read path of STATUS bit 4"
-
-# The kit's extra rules run on one core and take over an hour on this die; a release of a block
-# this size leaves them out too.
-[decks]
-extra_rules = false
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-
-# Shift mode keeps the functional budgets of the specification, which binds them in func only.
-[[timing.port]]
-name = "cell*"
-modes = ["shift"]
-input_ns = [0.0, 4.7]
-output_ns = [0.0, 4.7]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-[[timing.port]]
-name = "carrier*"
-modes = ["shift"]
-input_ns = [0.0, 4.7]
-output_ns = [0.0, 4.7]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-[[timing.port]]
-name = "ifft*"
-modes = ["shift"]
-input_ns = [0.0, 4.7]
-output_ns = [0.0, 4.7]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-[[timing.port]]
-name = "gi*"
-modes = ["shift"]
-input_ns = [0.0, 6.5]
-output_ns = [0.0, 6.5]
-driver = "sg13g2_buf_2"
-load_ff = 40
-
-[[timing.port]]
-name = "symbol_strobe"
-modes = ["shift"]
-input_ns = [0.0, 5.9]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-[[timing.port]]
-name = "s_axi_*"
-modes = ["shift"]
-input_ns = [0.0, 11.8]
-output_ns = [0.0, 11.8]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-# Pins that the specification leaves to the block: the tester's scan pins, and the clocks, resets
-# and test controls, which are driven like every other pin.
-[[timing.port]]
-name = "scan_in*"
-modes = ["func", "shift"]
-input_ns = [0.0, 4.7]
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func", "shift"]
-output_ns = [0.0, 4.7]
-load_ff = 20
-
-[[timing.port]]
-name = "scan_en"
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
-name = "scan_mode"
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
-name = "core_clk"
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
-name = "fabric_clk"
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
-name = "core_rst_n"
-driver = "sg13g2_buf_2"
-
-[[timing.port]]
-name = "fabric_rst_n"
-driver = "sg13g2_buf_2"
-
-[[timing.macro_pin]]
-name = ["*u_macro/A_DOUT*"]
-reason = "the SRAM views state A_DOUT's capacitance limit as 6.4e-14 in a picofarad library; the SDC holds these pins to the intended 64 fF"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "the register map has 32-bit registers at byte addresses, so the two low address bits carry no information, and the interface specification ignores the protection bits"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, and the RTL ties scan_out low"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["func"]
-reason = "both resets are asserted asynchronously and released through reset_sync in their own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the tester drives every clear from the pins and holds them released while it shifts"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_sync.u_cfg_tx.req_q", "u_sync.u_bus_tx.req_q", "u_sync.u_cfg_rx.ack_q", "u_sync.u_bus_rx.ack_q", "u_sync.has_set_q", "u_sync.running_q"]
-reason = "four-phase requests and acknowledges, and the core's running and has-set levels, each through a two-flop sync_cell in the receiving domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_sync.send_*"]
-reason = "configuration sets and register-bus requests are held by the fabric from before its request rises until the acknowledge returns, and the core takes them on its synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_sync.reply_rdata", "u_sync.reply_error"]
-reason = "read data and the error flag are held by the core until the fabric, on its synchronized acknowledge, takes them into the response registers"
-
-# The six wake-up runs, on a second top built from the same bench
-[[extra_bench]]
-top = "seabed_ofdm_wake_tb"
-files = ["build/seabed_ofdm_eco1/src/tb/seabed_ofdm_wake_tb.sv"]
-inc = ["build/seabed_ofdm_eco1/src/tb"]
-plusargs = ["+test=wake_together", "+test=wake_alone", "+test=wake_window", "+test=wake_mimo", "+test=wake_axi",
-            "+test=wake_reset"]
-
-# Branches that no input sequence reaches
-[[coverage.exclude]]
-module = "correction_unit"
-text = ["assign saturated_i =", "assign saturated_q ="]
-reason = "s = (mu * g + 128) >> 8 is below 2^17 for mu <= 511 and g <= 2^16, and |y_p| <= 2^15, so |alpha| stays below 65,409 and neither saturation of alpha can act"
-
-[[coverage.exclude]]
-module = "pass_controller"
-text = ["limit <= tr_limit > 5'd16"]
-reason = "LIMIT stores 16 for any value above 16, so the committed limit that reaches the core never exceeds 16"
-
-[[coverage.exclude]]
-module = "symbol_buffer"
-text = ["assign lane_address0 = lane1_low", "assign lane_wdata0 = lane1_low"]
-reason = "with two lanes, word bit 11 of lane 1 is its lane number, so lane 1 never addresses buf0 and lane1_low is constant 0"
-
-[[coverage.exclude]]
-module = "pilot_sequencer"
-text = ["3'd6: spacing = 6'd24", "3'd6: spacing_less = 5'd23"]
-reason = "pattern bits [3:1] = 6 are SP24_2 and SP24_4 (codes 12 and 13), which PILOT refuses with SLVERR, and the applied pattern resets to code 0"
-
-[[coverage.exclude]]
-module = "handshake_tx"
-text = ["if (ack_sync) begin"]
-reason = "both senders are in the fabric domain and the far end is the core at twice the clock rate. A fabric reset drops the request and holds the acknowledge synchronizer for at least two fabric cycles after the pin rises, while the core drops its acknowledge within three core cycles of the request falling. A cancel follows a core reset, which clears the acknowledge at once, and an acknowledge raised before it is seen in the request state ahead of the cancel. So the acknowledge is never high in the settle state"
-
-[[coverage.exclude]]
-module = "pilot_tables"
-text = ["default: scattered_amplitude ="]
-reason = "the default arm answers pattern codes 12 and 13 and boosts 5 to 7, which PILOT refuses with SLVERR, so the applied set never holds them"
-
-# The ECO's own targets, derived from the patch in the plan (Release 1.1 ECO): 4 registers and 48
-# copied cells, a buffer for each start net that the cones push past eight pins, and room for
-# five antenna diodes; no start cell moves; the rerouted nets stay within 1.5 times the 152 nets
-# whose pins change.
-[[goal]]
-figure = "cells_added"
-min = 52
-max = 60
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 230
-
-# The six late-symbol runs of release 1.1, on a third top built from the same bench
-[[extra_bench]]
-top = "seabed_ofdm_late_tb"
-files = ["build/seabed_ofdm_eco1/src/tb/seabed_ofdm_late_tb.sv"]
-inc = ["build/seabed_ofdm_eco1/src/tb"]
-plusargs = ["+test=late_start", "+test=late_mimo", "+test=late_partner", "+test=late_disable", "+test=late_reset",
-            "+test=late_clear"]
