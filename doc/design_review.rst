@@ -9,8 +9,11 @@ only the requirements and the plan's section on clock, power and test
 structure. The late-symbol flag of release 1.1 had its own reading too (R4),
 with the requirements and the changed sections of the plan and the interface
 only. Its cases on symbol pairing in MIMO were then run as probes on the
-released RTL (``make probes``, ``tests/probes``), and four of them are faults
-of release 1.0's release rules that the 1.1 ECO leaves as they are. Each row gives the failing
+released RTL, and four of them were faults of release 1.0's release rules,
+which release 1.2 fixes in its RTL. The changed sections of release 1.2 had
+a reading of their own (R5), again with the requirements and those sections
+only, and the specification was fixed before the RTL. The pairing runs are
+named by their ``+run`` value (``make pairing``, ``tests/pairing``). Each row gives the failing
 case, its severity, the fix now in the specification, and the bench run or
 layout run that covers it. Bench runs are named by their ``+test`` value;
 the ``wake_*`` runs belong to the second bench top, ``seabed_ofdm_wake_tb``.
@@ -231,32 +234,39 @@ the ``wake_*`` runs belong to the second bench top, ``seabed_ofdm_wake_tb``.
        waits one strobe for chain 1 and then leaves beside chain 1's first
        symbol, and the antennas stay one symbol apart.
      - serious
-     - Open. The probe confirms it on the released RTL: the pass controllers
-       pair on both buffers being full, not on which symbol each holds, and
+     - Fixed in release 1.2: symbols carry tags from the inserter, a symbol
+       is released by its own subframe's mode, and MIMO halves pair on their
+       number (specification, Symbol pairing). Before that, the probe
+       confirmed it on the released RTL: the pass controllers
+       paired on both buffers being full, not on which symbol each held, and
        ``mimo`` switches when chain 0 takes the set. The flag fires once, at
        the strobe that finds chain 1 empty. Release 1.1 changes nothing else.
-     - probe ``siso_to_mimo`` (fails), control ``siso_to_mimo_after_strobe``
+     - pairing runs ``siso_to_mimo`` and ``siso_to_mimo_after_strobe``
    * - R4-4
      - Switching MIMO to SISO or off while the last MIMO symbol is late:
        its halves leave on different strobes; and if chain 1 gets no cell of
        the new subframe it never takes the set, ``mimo`` stays on and chain
        0 never releases again.
      - serious
-     - Open, as R4-3. A disabled chain never sets the flag, so these cases
-       show no flag either.
-     - probes ``mimo_to_siso``, ``mimo_to_siso_chain0_late``,
-       ``mimo_to_off``, ``mimo_to_siso_no_chain1_cell`` and
-       ``mimo_to_siso_no_chain1_cell_in_time`` (all fail); ``siso_to_off``
-       passes
+     - Fixed in release 1.2: P keeps its MIMO rule and both halves leave
+       together, and chain 1 takes a disabling set without a cell once chain
+       0 has taken it.
+     - pairing runs ``mimo_to_siso``, ``mimo_to_siso_chain0_late``,
+       ``mimo_to_off``, ``mimo_to_siso_no_chain1_cell``,
+       ``mimo_to_siso_no_chain1_cell_chain0_late``,
+       ``mimo_to_siso_no_chain1_cell_in_time`` and ``siso_to_off``
    * - R4-5
      - Chain 1 disabled and enabled again while a symbol waits at its IFFT
        port: it takes that stale symbol on re-enable and sends it strobes
        late, one symbol off chain 0 from then on.
      - moderate
-     - Open. Pausing chain 0 in SISO, or both chains in MIMO, sends no stale
-       symbol.
-     - probes ``mimo_pause_queued``, ``mimo_pause_queued_late_cells`` and
-       ``mimo_pause_fill`` (fail); the SISO and both-chain pauses pass
+     - Fixed in release 1.2: a disabled chain fills and releases the symbols
+       it sent before, by their own rule, and then holds ``ifft<N>_ready``
+       low, so nothing stale waits at its port.
+     - pairing runs ``mimo_pause_fill``, ``mimo_pause_queued``,
+       ``mimo_pause_fill_late_cells``, ``mimo_pause_queued_late_cells``,
+       ``mimo_pause_port``, ``disabled_ifft`` and the SISO and both-chain
+       pauses
    * - R4-6
      - Once the source stops, a chain stays in step until a core reset, so
        the fill after a restart sets the flag.
@@ -270,14 +280,16 @@ the ``wake_*`` runs belong to the second bench top, ``seabed_ofdm_wake_tb``.
        its symbol, the other keeps its half, and the chains never pair on the
        same symbol again.
      - serious
-     - Open. The flag is set on both chains at the strobe that finds one half
-       missing, and not again.
-     - probes ``mimo_early_last`` and ``mimo_missing_last`` (fail)
+     - Fixed in release 1.2: the half whose partner was discarded leaves
+       alone, and the chains pair on the next number.
+     - pairing runs ``mimo_early_last``, ``mimo_missing_last``,
+       ``late_early_last`` and ``late_missing_last``
    * - R4-8
      - Open points: the exact arrival edge, whether the strobe's wake opens
        the register side's gate in time, scan and gating of the new flops,
        the edge at which a STATUS write acts, a fabric reset against a clear
-       in flight, and an ID register that does not tell 1.0 from 1.1.
+       in flight, and an ID register that does not tell 1.0 from 1.1 (ID
+       reads 0x5EB00102 from release 1.2).
      - minor
      - The plan now says the wake terms open ``u_core_gate``
        combinationally and that the new flops sit behind it and in the core
@@ -287,3 +299,106 @@ the ``wake_*`` runs belong to the second bench top, ``seabed_ofdm_wake_tb``.
        changes no other register.
      - late-symbol runs; sign-off equivalence and the scan flush on the ECO's
        netlist
+   * - R5-1
+     - "Without holding that number" read as the ended symbol's number:
+       chain 1 discards P with an early last and then holds P + 1 while
+       chain 0's half of P is late, and each chain waits for the other.
+     - serious
+     - The rule now compares the other chain's last ended number with this
+       symbol's number and asks that the other chain hold no arrived symbol
+       of this number. Chain 0's P leaves alone.
+     - ``early_last_late_partner``
+   * - R5-2
+     - Chain 1's last ended number goes stale over a pause of 8 to 15
+       symbols and reads as later than the first MIMO symbol after it, which
+       then leaves alone.
+     - moderate
+     - The ended number has a valid bit, cleared by the core reset and while
+       the chain is disabled with nothing outstanding, filling or held; "up
+       to seven later" fixes the window.
+     - ``mimo_long_pause``
+   * - R5-3
+     - A cell of the next subframe waiting at a disabled chain 1's port is
+       taken when chain 1 is enabled again and sent as the first symbol of
+       a later subframe.
+     - serious
+     - No RTL change. A disabled chain takes no cells, as in 1.0, and the
+       block cannot tell a stale first cell from a new subframe's. The
+       specification and the integration notes now say that the upstream of
+       a disabled chain must stop at a subframe's first cell or offer
+       nothing.
+     - ``mimo_to_siso`` (the waiting cell is never taken while chain 1 is
+       disabled); the later re-enable with a stale cell is not run
+   * - R5-4
+     - The clear of ``symbol_late`` is lost when the register side's gate is
+       closed.
+     - moderate
+     - No change: every register-bus access opens ``u_core_gate``
+       (specification, Idle state and wake-up).
+     - late-symbol runs ``late_clear`` and ``late_reset``
+   * - R5-5
+     - Two rows of the pairing table did not follow from the rules when
+       chain 1's half of P is still at its IFFT port at the disable.
+     - moderate
+     - The rows now state when B0 comes, and a new row gives the case where
+       P's fill cannot end before strobe 3.
+     - ``mimo_pause_queued``, ``mimo_pause_port``
+   * - R5-6
+     - Chain 1's first cell of subframe S before chain 0 has taken a set
+       that disables chain 1 could read as starting a MIMO symbol in a SISO
+       subframe.
+     - moderate
+     - Chain 1 takes the set at its own first cell of S, which stays at the
+       port, or at chain 0's take, whichever comes first.
+     - ``mimo_to_siso_chain1_first``
+   * - R5-7
+     - "Chain 0 at rest" had two readings, one of which puts chain 1's
+       numbers one ahead.
+     - moderate
+     - Defined by value: chain 1's first symbol gets the number of chain 0's
+       first symbol of S, and chain 0 taking a set while disabled is the
+       only case where chain 1 adds one.
+     - ``siso_to_mimo``, ``siso_to_mimo_after_strobe``, ``wake_mimo``
+   * - R5-8
+     - Chain 0's subframe count after a disabling set taken at a waiting
+       first cell was not stated, and one reading deadlocks the chains on
+       the next enable.
+     - moderate
+     - The count is S. A disabled chain 0 takes the next set at once, and
+       chain 1 follows at once, so neither waits for the other.
+     - ``mimo_off_pause_fill``, ``mimo_off_pause_queued``,
+       ``siso_pause_fill``, ``siso_pause_queued``
+   * - R5-9
+     - An untagged symbol counted as a MIMO partner, which after a core reset
+       with a stale symbol in an IFFT stretches the offset to two symbols.
+     - moderate
+     - Untagged symbols leave alone and never pair. A stale IFFT symbol
+       after a core reset of the block alone still shifts that chain's tags
+       by one; the specification and integration notes ask that the IFFT be
+       reset or emptied with the block.
+     - ``untagged_alone``; the core reset with a stale IFFT symbol is not
+       run
+   * - R5-10
+     - The rule for untagged symbols contradicted itself.
+     - minor
+     - The sentence that gave them 1.0's rule is gone.
+     - ``untagged_alone``
+   * - R5-11
+     - The specification counts arrival from the written sample, the
+       interface notes from the taken sample.
+     - minor
+     - Not changed, and not run: no run places a strobe on purpose at the
+       edges between the take and the write of a symbol's last sample.
+     - none
+   * - R5-12
+     - The late-symbol table's first row contradicted the MIMO row.
+     - minor
+     - The first row now reads "an arrived symbol that is released on it".
+     - ``late_mimo``, ``late_partner``
+   * - R5-13
+     - Holding an arrived MIMO half for its partner reads against "each
+       chain releases a symbol on the strobe after its arrival".
+     - minor
+     - The specification states, as since 1.0, that a MIMO symbol arrives
+       when its later half arrives.
+     - ``mimo_to_siso``, ``mimo_to_siso_chain0_late``

@@ -536,7 +536,7 @@ each of these edges:
 
 A kept symbol holds its tag while it is in the buffer. A symbol that ends
 with the queue empty is untagged, which happens when the IFFT returns more
-symbols than it was sent. The number of the last ended tag is visible to the
+symbols than it was sent, and leaves the last ended number as it was. The number of the last ended tag is visible to the
 other chain, with a valid bit that the core reset clears, and that is also
 cleared while the chain is disabled with nothing outstanding, filling or
 held, so that a stale number never reads as a later one.
@@ -635,8 +635,9 @@ pending set.
 * Tone-reservation settings (threshold, step, limit) apply at the start of
   each chain's next fill.
 * Chain 1 can only be enabled together with chain 0. A disabled chain
-  takes an enabling set at once (chain 1 when chain 0 takes it) and keeps
-  its subframe count and symbol number equal to chain 0's.
+  takes every set at once (chain 1 when chain 0 takes it), also one that
+  leaves it disabled, and chain 1 keeps its subframe count and symbol number
+  equal to chain 0's.
 * A disabled chain accepts no new cells. It goes on taking IFFT samples
   while it has a symbol outstanding, fills each such symbol and releases it
   by the rule of its own subframe. With nothing outstanding its
