@@ -337,7 +337,7 @@ MIMO sign. On chain 1 the scattered pilot at carrier k is multiplied by
 alternate in sign. Edge and continual pilots are not changed. This is the
 Walsh-Hadamard form of pilot encoding. The exact rule of ATSC A/322, section
 8.1 (MIMO pilot encoding), could not be checked when this was written, so the
-rule stands as an open item in signoff/pending until it is.
+rule stands as an open item in the README until it is.
 
 The number of data cells per symbol is fixed for a pattern (6,213 for SP3_4
 and 5,927 for SP4_2). The upstream interleaver must deliver exactly that many

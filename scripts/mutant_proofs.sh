@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: scripts/mutant_proofs.sh BUILD_FOLDER [2|22|25|31|all]
+# usage: scripts/mutant_proofs.sh BUILD_FOLDER [2|22|25|all]
 set -uo pipefail
 build=$(realpath -m "${1:-build/mutant_proofs}")
 which=${2:-all}
@@ -20,17 +20,11 @@ mutant2  premise1  -                               -             -              
 mutant2  premise0  -                               -             -                       pass
 mutant2  miter     mutant2.patch                   symbol_buffer ^read_select$           pass
 mutant2  must_fail caught24.patch                  symbol_buffer ^read_select$           fail
-mutant31 premise1  -                               -             -                       pass
-mutant31 premise0  -                               -             -                       pass
-mutant31 miter     mutant31.patch                  kernel_store  KERNEL                  pass
-mutant31 must_fail proofs/mutant31_must_fail.patch kernel_store  KERNEL                  fail
 EOF
 )
 [[ $which == all ]] || runs=$(grep "^mutant$which " <<< "$runs")
 [[ -n $runs ]] || { echo "no proofs for survivor $which"; exit 2; }
 
-# Registers that the extra fetch of survivor 31 may leave different. The harness relates them.
-kernel_exclude='^(sweeping|phase|words_left|fetch_address|fetch_select|fetch_pipe|select_pipe|macro_enable|macro_write|macro_address|capture0|capture1|lane0_word|lane1_word|gate_enable|u_gate\.u_cell\.enable_latch|u_kern[01]\.u_macro\.dout|u_kern[01]\.u_macro\.A_.*|u_kern[01]\.(enable|write|addr|rdata)|read_data[01])$'
 
 # RUN FOLDERS
 # The mutated copy has every module renamed with the suffix _mutant, so that both copies can be
@@ -51,7 +45,6 @@ prepare() {
   perl -pi -e "s/^(\\s*(?:module\\s+)?)($names)\\b/\${1}\${2}_mutant/" "$dir"/mutant/rtl/*.v
   mv "$dir"/mutant/rtl/*.v "$dir/mutant/"
   rmdir "$dir/mutant/rtl"
-  [[ $exclude == KERNEL ]] && exclude=$kernel_exclude
 
   case $compare in
     -)

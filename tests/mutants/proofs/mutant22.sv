@@ -58,6 +58,7 @@ module mutant22_proof (
     end
     if (!strobe_same) begin
       assert (!gold.u_chain0.u_buffer.full && !gold.u_chain1.u_buffer.full);
+      assert (gold.u_core_regs.in_step == 2'b00);
     end
   end
 

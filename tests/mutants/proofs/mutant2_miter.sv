@@ -30,16 +30,17 @@ module mutant2_miter (
     .fill_wake(side``_fill_wake), .fill_valid(side``_fill_valid), .fill_sample(side``_fill_sample), \
     .fill_index(side``_fill_index), .err_last_early(side``_err_last_early), \
     .err_last_missing(side``_err_last_missing), .drain_done(side``_drain_done), \
-    .lane0_rdata(side``_lane0_rdata), .lane1_rdata(side``_lane1_rdata), .busy(side``_busy)
+    .lane0_rdata(side``_lane0_rdata), .lane1_rdata(side``_lane1_rdata), .busy(side``_busy), \
+    .symbol_end(side``_symbol_end), .symbol_kept(side``_symbol_kept)
 
   `define BUFFER_WIRES(side) \
     wire side``_ifft_ready, side``_gi_valid, side``_gi_last, side``_full, side``_filling; \
     wire side``_fill_wake, side``_fill_valid, side``_err_last_early, side``_err_last_missing; \
-    wire side``_drain_done, side``_busy; \
+    wire side``_drain_done, side``_busy, side``_symbol_end, side``_symbol_kept; \
     wire [31:0] side``_gi_data, side``_fill_sample; \
     wire [12:0] side``_fill_index; \
     wire [63:0] side``_lane0_rdata, side``_lane1_rdata; \
-    wire [307:0] side``_outputs = {side``_ifft_ready, side``_gi_valid, side``_gi_data, side``_gi_last, \
+    wire [309:0] side``_outputs = {side``_symbol_end, side``_symbol_kept, side``_ifft_ready, side``_gi_valid, side``_gi_data, side``_gi_last, \
       side``_full, side``_filling, side``_fill_wake, side``_fill_valid, side``_fill_sample, \
       side``_fill_index, side``_err_last_early, side``_err_last_missing, side``_drain_done, \
       side``_lane0_rdata, side``_lane1_rdata, side``_busy};
