@@ -395,7 +395,7 @@ $(ECO_BUILD)/$(DESIGN).gds: $(ECO_BUILD)/gds.sum
 # As CI runs them: the ECO configuration's lock, design and patched bench, and its constraints
 # against the patched RTL's synthesized netlist.
 eco-function: $(ECO_RTL)
-	signoff run signoff/$(ECO).toml -j 8 --only lock,design,bench --out build/signoff/eco1_function
+	signoff run signoff/$(ECO).toml -j 8 --only lock,design,bench --out build/signoff/eco_function
 
 eco-early: $(ECO_NETLIST)
 	signoff run signoff/$(ECO).toml -j $(THREADS) --early $(ECO_NETLIST) --out $(ECO_BUILD)/signoff/early

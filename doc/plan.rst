@@ -894,8 +894,8 @@ Budgets
    * - cross-die transit
      - about 3.8 mm, registered at both ends, one cycle
    * - cells
-     - 52,595 measured (31,000 in the requirement's estimate), 62,000
-       ceiling
+     - 52,928 measured at release 1.2 (31,000 in the requirement's
+       estimate), 62,000 ceiling
    * - static IR drop
      - 3 % of each rail
    * - power
@@ -949,3 +949,30 @@ patch and the fanout buffers need plus room for antenna diodes, no start
 cell moved, and rerouted nets at most 1.5 times the nets whose pins change.
 Its [frozen] table keeps ports, pins, pin order, outline and placement, and
 lists the cells that the copied cones replace.
+
+Releases
+--------
+
+``LANES`` stays at 2: one lane a chain would come to about 38,900 cells,
+nearer the requirement's estimate, but a pass then takes 8,254 cycles against
+4,200, and only 10 passes fit a symbol (run record ``lanes-one``). The
+outline was fixed at RTL freeze (commit 0bbd574) from the cells with scan
+flops and the 3.02 mm2 of macros at 52 % (section Floorplan), and
+``flow/floorplan.tcl`` keeps it whatever a later synthesis gives.
+
+* Release 1.0 (commit e283edf) took one RTL change after freeze: the idle
+  state (commit fd058aa, run record ``idle-state``), which stops each chain's
+  clock while it has no work and took idle power from 15.7 % to 0.7 % of
+  full load. The layout then placed every port register at its pin.
+* Release 1.0.1 changed the layout only: both synchronized resets are
+  planned trees by unit, held against later repairs (run record
+  ``reset-tree``), which took the core reset's insertion delay at the slow
+  corner from 8.2 to 2.7 ns.
+* Release 1.1 added ``symbol_late`` as a functional ECO on the 1.0.1 database
+  (run record ``eco1``).
+* Release 1.2 lifts the RTL freeze for the symbol-pairing rules alone
+  (sections Symbol pairing and Late-symbol flag, design review R4-3 to R4-7
+  and R5): the tag queue, pass controller, inserter's set-taking and the
+  flag in the RTL. Ports, pins, outline, floorplan, clock and reset plan,
+  constraints and the synthesis script stay as released, and the flow runs
+  again from synthesis (run record ``release-3``).
