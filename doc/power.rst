@@ -1,11 +1,11 @@
 Seabed-OFDM power note
 ======================
 
-Seabed-OFDM draws 39.5 mW in its standard cells at full load (MIMO, 16
-passes a symbol) and 23.5 mW more in its eight SRAMs, at the typical corner
-(1.20 V, 25 C) and 85 MHz. With no symbols it draws 0.29 mW, 0.7 % of full
-load, and SISO with four passes draws 24.4 %. The requirement allows 15 %
-and 40 %, standard cells only.
+Release 1.2 of Seabed-OFDM draws 40.0 mW in its standard cells at full load
+(MIMO, 16 passes a symbol) and 23.5 mW more in its eight SRAMs, at the
+typical corner (1.20 V, 25 C) and 85 MHz. With no symbols it draws 0.32 mW,
+0.8 % of full load, and SISO with four passes draws 24.8 %. The requirement
+allows 15 % and 40 %, standard cells only.
 
 How it is measured
 ------------------
@@ -39,8 +39,8 @@ typical SRAM model and is given apart.
 Results
 -------
 
-Run ``release-1`` (``runs/release-1.rst``), 100 % of the cells' pins
-annotated in each run:
+Run ``release-3`` (``runs/release-3.rst``), release 1.2, 100 % of the
+cells' pins annotated in each run:
 
 .. list-table::
    :header-rows: 1
@@ -53,30 +53,35 @@ annotated in each run:
      - Share of full load
      - SRAMs mW
    * - idle
-     - 0.203
+     - 0.240
      - 0.077
-     - 0.006
-     - 0.286
-     - 0.7 %
+     - 0.007
+     - 0.323
+     - 0.8 %
      - 0.010
    * - SISO, four passes
-     - 2.85
-     - 5.76
-     - 1.04
-     - 9.65
-     - 24.4 %
+     - 2.97
+     - 5.93
+     - 1.03
+     - 9.93
+     - 24.8 %
      - 1.48
    * - full load
-     - 9.63
-     - 22.70
-     - 7.19
-     - 39.52
+     - 9.91
+     - 23.00
+     - 7.12
+     - 40.03
      - 100 %
      - 23.50
 
+Release 1.0 (run ``release-1``) gave 0.286, 9.65 and 39.52 mW, 0.7 % and
+24.4 %. Against release 1.0.1 the idle clock tree rose from 0.161 to 0.240 mW
+on the new layout; the cause was not analysed, and the share stays far
+under its limit.
+
 At full load the lanes take 15.2 mW, the two chain trees below their gates
-9.3 mW, the buffers 5.6 mW and the pilot inserters 2.7 mW
-(``make power-units``).
+9.3 mW, the buffers 5.6 mW and the pilot inserters 2.7 mW (``make
+power-units``, release 1.0; not run on 1.2).
 
 Idle state
 ----------
@@ -100,8 +105,8 @@ reset trees took the idle clock power from 0.203 to 0.161 mW.
 Clock gating
 ------------
 
-8,275 of 8,299 flops sit behind a clock gate, 99.71 % (``make
-gating-ratio``, run ``release-1``), against the requirement's 90 %. The
+8,363 of 8,387 flops sit behind a clock gate, 99.71 % (``make
+gating-ratio``, run ``release-3``), against the requirement's 90 %. The
 remaining 24 flops are the free ones above and the reset synchronizers.
 
 Estimates

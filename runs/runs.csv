@@ -26,3 +26,6 @@ eco1-edit,final,1.892,0,0.073,,0,4085418,66321
 eco1-record,signoff,1.901,0,0.049,0,0,4085418,66313
 release-2,signoff,1.901,0,0.048,0,0,4084901,66275
 release-2-eco1,signoff,1.901,0,0.049,0,0,4085418,66313
+layout-12,final,1.888,0,0.061,,0,4094288,66748
+full12,signoff,1.907,0,0.055,0,0,4094288,66740
+release-3,signoff,1.907,0,0.055,0,0,4094288,66740
