@@ -424,8 +424,12 @@ cases:
 	python3 model/gen_cases.py
 
 # The function checks as CI runs them: lock, design description, bench, coverage and mutants.
+# FUNCTION_JOBS sets the sign-off's jobs; CI runs these beside its other steps.
+FUNCTION_JOBS ?= 8
+
 signoff-function:
-	signoff run signoff/$(DESIGN).toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml -j $(FUNCTION_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/function
 
 early: $(BUILD)/8_detail_place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/early
