@@ -156,5 +156,21 @@ The new tag queues take 149 and 146 cells, and the pass controllers
 1,237 and 1,234.
 
 Not run in this run: the kit's extra DRC rules (``drc-extra-3``), the mutant
-proofs (``make mutant-proofs``), ``make pairing-mutants``, and ``signoff run
---release``.
+proofs, ``make pairing-mutants``, the pairing runs on the RTL, and
+``signoff run --release``. In the working tree on the same RTL and tests,
+``make mutant-proofs`` passed (survivors 2, 22 and 25 of the 1.0 numbering,
+now 2, 23 and 26, proven by k-induction, and every must-fail run failing),
+the equivalence checker proved survivor 15 equal from reset and found the
+difference of ``caught7``,
+``make pairing-mutants`` caught control survivors 101 and 106, and all 29
+pairing runs passed in Verilator (``make pairing``) and in the simulator
+(``make pairing-four-state``). ``signoff run --release`` was not run.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 4b9a400 passed every step in 922 s
+with an empty ``HOME``, the function checks (bench, coverage and mutants,
+at twelve jobs) taking 919 s beside the other steps, the pairing runs 251 s
+of those. Run on commit 84a0705, with the steps in order, it had passed in
+1,552 s, over the 20-minute limit.
