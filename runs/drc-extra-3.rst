@@ -11,9 +11,10 @@ only in date stamps). The machine ran the whole sign-off, a clean-checkout
 
 The reports of the main (front- and back-end) and well rules, written by
 13:59, hold no marker; the sign-off gives its verdict only once the extra
-rules end, and those were still running at 18:11, 5 h after the start and 4 h 47 min into the extra
-rules on that one core, when the session's work was handed in (the 1.0 GDS took
-3 h 35 min for them on a quieter machine, ``drc-extra-2``). No result of the
+rules end, and those were still running at 18:11, when this record was
+written: 5 h after the start and 4 h 47 min into the extra rules on that
+one core (the 1.0 GDS took 3 h 35 min for them on a quieter machine,
+``drc-extra-2``). No result of the
 extra rules is on record for release 1.2.
 
 Metal density is not checked, since no metal fill is drawn.
