@@ -324,13 +324,15 @@ macro-paths: $(BUILD)/final.def
 
 # RESET TREES
 # Buffers, depth, insertion delay, recovery and removal of both synchronized resets, and the
-# design's worst setup and hold, at each corner with its RC corner's SPEF.
+# design's worst setup and hold, at each corner with its RC corner's SPEF. Every corner runs, and
+# the target fails if any corner's script fails or finds negative recovery or removal slack.
 reset-tree: $(VIEWS)/$(DESIGN)_min.spef $(VIEWS)/$(DESIGN)_typ.spef $(VIEWS)/$(DESIGN)_max.spef
-	@for corner in slow:max typ:typ fast:min; do \
-	  CORNER=$${corner%%:*} DEF=$(BUILD)/final.def SDC=$(SDC_FUNC) SPEF=$(VIEWS)/$(DESIGN)_$${corner##*:}.spef \
-	    openroad -threads $(THREADS) -no_splash -exit scripts/reset_tree.tcl 2>&1 \
-	    | grep -v "^\[INFO\|^\[WARNING" || exit 1; \
-	done | awk '!/^corner/ || !seen++' | tee $(BUILD)/reports/reset_tree.txt
+	@set -o pipefail; status=0; \
+	{ for corner in slow:max typ:typ fast:min; do \
+	    CORNER=$${corner%%:*} DEF=$(BUILD)/final.def SDC=$(SDC_FUNC) SPEF=$(VIEWS)/$(DESIGN)_$${corner##*:}.spef \
+	      openroad -threads $(THREADS) -no_splash -exit scripts/reset_tree.tcl 2>&1 \
+	      | grep -v "^\[INFO\|^\[WARNING" || status=1; \
+	  done; exit $$status; } | awk '!/^corner/ || !seen++' | tee $(BUILD)/reports/reset_tree.txt
 
 # FUNCTIONAL ECO
 # The released layout stays as built above. The ECO's RTL and bench are patches in eco/, applied to

@@ -38,6 +38,7 @@ proc walk {net depth} {
   }
 }
 
+set failures {}
 puts [format "%-6s %-13s %6s %8s %6s %9s %9s %9s %9s" corner reset pins buffers depth latest earliest recovery removal]
 foreach sync {u_core_rst u_fabric_rst} {
   set stage [get_cells $sync.second_stage*]
@@ -66,5 +67,17 @@ foreach sync {u_core_rst u_fabric_rst} {
   if {[llength $paths]} { set removal [get_property [lindex $paths 0] slack] }
   puts [format "%-6s %-13s %6d %8d %6d %9.3f %9.3f %9.3f %9.3f" $::env(CORNER) $sync [llength $sinks] $buffers \
     $deepest $latest $earliest $recovery $removal]
+
+  # VERDICT
+  # A clear with no timed path counts as failed, as does negative slack.
+  foreach {check slack} [list recovery $recovery removal $removal] {
+    if {$slack == 1e9} {
+      lappend failures "$sync: no $check path from the synchronizer"
+    } elseif {$slack < 0.0} {
+      lappend failures [format "%s: %s slack %.3f ns" $sync $check $slack]
+    }
+  }
 }
 puts [format "%-6s setup %.3f hold %.3f" $::env(CORNER) [worst_slack -max] [worst_slack -min]]
+foreach failure $failures { puts "FAIL  $::env(CORNER) $failure" }
+exit [expr {[llength $failures] ? 1 : 0}]
