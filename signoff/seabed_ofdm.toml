@@ -199,3 +199,72 @@ files = ["tb/seabed_ofdm_late_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=late_start", "+test=late_mimo", "+test=late_partner", "+test=late_disable", "+test=late_reset",
             "+test=late_clear"]
+
+# OWN CHECKS SEEN FAILING
+# Each own check against one planted fault, in a copy of the project and its build. The commands
+# run on one thread, because the sign-off runs them side by side, and -o keeps make from remaking
+# a layout stage whose copy is newer or older than its digest. The power shares take over an hour
+# on a clean netlist, so their fault is recorded in runs/faults-1.rst instead.
+[[fault]]
+name = "scan_link_cut"
+build = "sh tests/faults/cut_scan_link.sh build/seabed_ofdm/seabed_ofdm.v build/seabed_ofdm/reports/scan_chains.txt"
+command = "make scan-flush NETLIST=build/seabed_ofdm/seabed_ofdm.v THREADS=1"
+says = "chain 4: 986 flops, 1050 bits checked, 514 wrong"
+needs = ["build/seabed_ofdm/seabed_ofdm.v"]
+release = true
+
+[[fault]]
+name = "clock_gates_bypassed"
+build = "sh tests/faults/bypass_clock_gates.sh build/seabed_ofdm/seabed_ofdm.v"
+command = "make gating-ratio NETLIST=build/seabed_ofdm/seabed_ofdm.v THREADS=1"
+says = "FAIL  0 of 8387 flops behind a clock gate"
+needs = ["build/seabed_ofdm/seabed_ofdm.v"]
+release = true
+
+[[fault]]
+name = "core_reset_root_open"
+build = "sh tests/faults/open_core_reset.sh build/seabed_ofdm/seabed_ofdm.v"
+command = "make xcheck-netlist NETLIST=build/seabed_ofdm/seabed_ofdm.v THREADS=1"
+says = "xcheck on build/seabed_ofdm/seabed_ofdm.v: FAIL"
+needs = ["build/seabed_ofdm/seabed_ofdm.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/xcheck_valid_unreset.patch"
+command = "make xcheck"
+says = "xcheck: FAIL"
+release = true
+
+[[fault]]
+name = "macro_turned_register_moved"
+build = "sh tests/faults/spoil_floorplan.sh build/seabed_ofdm/final.def"
+command = "make check-floorplan PLACED=build/seabed_ofdm/final.def THREADS=1 -o build/seabed_ofdm/5_grid.def -o build/seabed_ofdm/final.def"
+says = "FLOORPLAN CHECK FAILED: 6"
+needs = ["build/seabed_ofdm/5_grid.def", "build/seabed_ofdm/final.def"]
+release = true
+
+[[fault]]
+name = "lef_pin_layer"
+build = "sh tests/faults/lef_pin_layer.sh build/seabed_ofdm/views/seabed_ofdm.lef"
+command = "make check-views"
+says = "symbol_strobe on Metal4"
+needs = ["build/seabed_ofdm/seabed_ofdm.gds", "build/seabed_ofdm/views/seabed_ofdm.v", "build/seabed_ofdm/views/seabed_ofdm_pg.v",
+         "build/seabed_ofdm/views/seabed_ofdm_min.spef", "build/seabed_ofdm/views/seabed_ofdm_typ.spef",
+         "build/seabed_ofdm/views/seabed_ofdm_max.spef", "build/seabed_ofdm/views/seabed_ofdm_slow.lib",
+         "build/seabed_ofdm/views/seabed_ofdm_typ.lib", "build/seabed_ofdm/views/seabed_ofdm_fast.lib"]
+release = true
+
+[[fault]]
+name = "resistive_reset_root"
+build = "sh tests/faults/resistive_reset_root.sh build/seabed_ofdm/views/seabed_ofdm_max.spef"
+command = "make reset-tree THREADS=1 -o build/seabed_ofdm/views/seabed_ofdm_min.spef -o build/seabed_ofdm/views/seabed_ofdm_typ.spef -o build/seabed_ofdm/views/seabed_ofdm_max.spef"
+says = "FAIL  slow u_core_rst: recovery slack"
+needs = ["build/seabed_ofdm/final.def", "build/seabed_ofdm/views/seabed_ofdm_min.spef",
+         "build/seabed_ofdm/views/seabed_ofdm_typ.spef", "build/seabed_ofdm/views/seabed_ofdm_max.spef"]
+release = true
+
+[[fault]]
+patch = "tests/faults/pairing_dropped_tag.patch"
+command = "make pairing PAIRING_RUNS=discarded_partner_outstanding PAIRING_JOBS=1 SIM_JOBS=1"
+says = "pairing verilator discarded_partner_outstanding: FAIL"
+release = true
