@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: scripts/mutant_proofs.sh BUILD_FOLDER [2|22|25|all]
+# usage: scripts/mutant_proofs.sh BUILD_FOLDER [2|22|25|90|all]
 set -uo pipefail
 build=$(realpath -m "${1:-build/mutant_proofs}")
 which=${2:-all}
@@ -20,6 +20,8 @@ mutant2  premise1  -                               -             -              
 mutant2  premise0  -                               -             -                       pass
 mutant2  miter     mutant2.patch                   symbol_buffer ^read_select$           pass
 mutant2  must_fail caught24.patch                  symbol_buffer ^read_select$           fail
+mutant90 proof     control90.patch                 shared-reads  ^(u_lane0\.pair_ready|u_buffer\.macro_address0|u_buffer\.macro_wdata0)$ pass
+mutant90 must_fail caught24.patch                  shared-reads  ^(u_lane0\.pair_ready|u_buffer\.macro_address0|u_buffer\.macro_wdata0)$ fail
 EOF
 )
 [[ $which == all ]] || runs=$(grep "^mutant$which " <<< "$runs")
@@ -49,14 +51,17 @@ prepare() {
   case $compare in
     -)
       touch "$dir/state_pairs.svh" ;;
-    shared)
+    shared|shared-reads)
       # The whole-chip miters are flattened here, and the mutated copy is made to read the
       # registers of the original. Its own registers then only show whether their next values
-      # still agree, and the solver meets every shared cone once.
+      # still agree, and the solver meets every shared cone once. With shared-reads the macro
+      # read values stay free, for the harness to pair.
+      local undriven="setundef -zero;"
+      [[ $compare == shared-reads ]] && undriven=""
       (cd "$dir" && yosys -q -l miter.log -p "read_slang --no-proc --top ${harness}_proof -I . cells.sv \
         gold/*.v mutant/*.v $harness.sv; read_verilog -formal -overwrite initial_step.v; proc -norom; \
         prep -flatten -top ${harness}_proof; memory_map; opt_clean; formalff -declockgate; \
-        formalff -declockgate; formalff -declockgate; formalff -declockgate; setundef -zero; \
+        formalff -declockgate; formalff -declockgate; formalff -declockgate; $undriven \
         dffunmap -ce-only; opt_clean; write_json miter.json" > /dev/null 2>&1) || return 1
       python3 "$proofs/share_state.py" "$dir/miter.json" "${harness}_proof" "$dir/shared.json" \
         --exclude "$exclude" --list "$dir/pairs.txt" || return 1
