@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: scripts/mutant_proofs.sh BUILD_FOLDER [2|22|25|90|all]
+# usage: scripts/mutant_proofs.sh BUILD_FOLDER [2|22|25|90|100|all]
 set -uo pipefail
 build=$(realpath -m "${1:-build/mutant_proofs}")
 which=${2:-all}
@@ -22,6 +22,9 @@ mutant2  miter     mutant2.patch                   symbol_buffer ^read_select$  
 mutant2  must_fail caught24.patch                  symbol_buffer ^read_select$           fail
 mutant90 proof     control90.patch                 shared-reads  ^(u_lane0\.pair_ready|u_buffer\.macro_address0|u_buffer\.macro_wdata0)$ pass
 mutant90 must_fail caught24.patch                  shared-reads  ^(u_lane0\.pair_ready|u_buffer\.macro_address0|u_buffer\.macro_wdata0)$ fail
+mutant100 premise  -                               -             -                       pass
+mutant100 proof    control100.patch                shared-reads  ^g_lane1\.u_lane1\.done$ pass
+mutant100 must_fail caught103.patch                shared-reads  ^g_lane1\.u_lane1\.done$ fail
 EOF
 )
 [[ $which == all ]] || runs=$(grep "^mutant$which " <<< "$runs")
