@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: scripts/mutant_proofs.sh BUILD_FOLDER [2|22|25|90|100|all]
+# usage: scripts/mutant_proofs.sh BUILD_FOLDER [2|22|25|90|92|100|all]
 set -uo pipefail
 build=$(realpath -m "${1:-build/mutant_proofs}")
 which=${2:-all}
@@ -25,6 +25,8 @@ mutant90 must_fail caught24.patch                  shared-reads  ^(u_lane0\.pair
 mutant100 premise  -                               -             -                       pass
 mutant100 proof    control100.patch                shared-reads  ^g_lane1\.u_lane1\.done$ pass
 mutant100 must_fail caught103.patch                shared-reads  ^g_lane1\.u_lane1\.done$ fail
+mutant92 proof     control92.patch                 shared        ^(root_phase|square|u_srt\.(root_mode|remainder_sum|remainder_carry|weight|value|value_minus))$ pass
+mutant92 must_fail caught92.patch                  shared        ^(root_phase|square|u_srt\.(root_mode|remainder_sum|remainder_carry|weight|value|value_minus))$ fail
 EOF
 )
 [[ $which == all ]] || runs=$(grep "^mutant$which " <<< "$runs")
