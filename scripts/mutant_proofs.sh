@@ -12,10 +12,10 @@ patches=$(realpath tests/mutants)
 # One line a run: harness, task, patch, how the registers of the two copies are compared, the
 # registers each copy keeps, and the wanted outcome. A premise runs on the RTL alone.
 runs=$(cat <<'EOF'
-mutant22 proof     mutant22.patch                  shared        ^strobe_q$              pass
-mutant22 must_fail caught13.patch                  shared        ^strobe_q$              fail
-mutant25 proof     mutant25.patch                  shared        ^u_core_regs\.chains$   pass
-mutant25 must_fail caught13.patch                  shared        ^u_core_regs\.chains$   fail
+mutant22 proof     mutant22.patch                  shared-reads  ^strobe_q$              pass
+mutant22 must_fail caught13.patch                  shared-reads  ^strobe_q$              fail
+mutant25 proof     mutant25.patch                  shared-reads  ^u_core_regs\.chains$   pass
+mutant25 must_fail caught13.patch                  shared-reads  ^u_core_regs\.chains$   fail
 mutant2  premise1  -                               -             -                       pass
 mutant2  premise0  -                               -             -                       pass
 mutant2  miter     mutant2.patch                   symbol_buffer ^read_select$           pass
