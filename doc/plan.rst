@@ -976,3 +976,8 @@ flops and the 3.02 mm2 of macros at 52 % (section Floorplan), and
   flag in the RTL. Ports, pins, outline, floorplan, clock and reset plan,
   constraints and the synthesis script stay as released, and the flow runs
   again from synthesis (run record ``release-3``).
+* Release 1.2 was then taken to the release bars with its layout and RTL
+  unchanged: the design's bench runs the wake-up, late-symbol and two
+  pairing cases in its twelve runs, the control survivors that change no
+  output are proven, and every own check but the power shares is planted
+  with a fault in the release run (run record ``release-4``).

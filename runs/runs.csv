@@ -29,3 +29,5 @@ release-2-eco1,signoff,1.901,0,0.049,0,0,4085418,66313
 layout-12,final,1.888,0,0.061,,0,4094288,66748
 full12,signoff,1.907,0,0.055,0,0,4094288,66740
 release-3,signoff,1.907,0,0.055,0,0,4094288,66740
+release-4-read,signoff,1.907,0,0.055,0,0,4094288,66740
+release-4,signoff,1.907,0,0.055,0,0,4094288,66740
