@@ -227,7 +227,9 @@ Not run or not met
 * ``signoff run --release`` leaves the kit's extra DRC rules out for a
   block of over 10,000 cells. Their state on this GDS is in
   ``runs/drc-extra-3.rst``.
-* The bench's processor time is over 40 s, as above.
+* The bench's processor time is over 40 s, as above. No run was shortened
+  by an earlier strobe and a lower iteration limit, which the specification
+  allows; that is where its time can be cut next.
 * The power shares have no fault in the configuration (``runs/faults-1.rst``),
   and their limits have never been seen failing on a planted fault.
 * Two fault scripts name nets of the 1.2 netlist (the core reset's bypass
