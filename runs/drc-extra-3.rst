@@ -1,20 +1,96 @@
 The kit's extra DRC rules on the release 1.2 GDS
 ================================================
 
-The sign-off's DRC check with the kit's extra rules (``make drc-extra``,
-``patience = 10``, the extra rules on one core) was started at 13:11 on the
-final GDS of release 1.2 in the working tree, built from the RTL of commit
-d02029e with the scripts of 136b4eb; its layout is the clean checkout's
-(``runs/release-3.rst``: the same DEF byte for byte, and a GDS that differs
-only in date stamps). The machine ran the whole sign-off, a clean-checkout
-``make signoff`` and CI beside it.
+The extra rules are the kit's maximal deck (``sg13g2_maximal.drc``), which
+the sign-off runs beside its main and well rules when ``extra_rules`` is
+set, and leaves out of a release of over 10,000 cells. The GDS is the one
+shipped with release 1.2: the clean build of ``runs/release-4.rst`` has the
+same DEF byte for byte, and a GDS whose content KLayout's layout comparison finds
+identical, the date stamps aside.
 
-The reports of the main (front- and back-end) and well rules, written by
-13:59, hold no marker; the sign-off gives its verdict only once the extra
-rules end, and those were still running at 18:11, when this record was
-written: 5 h after the start and 4 h 47 min into the extra rules on that
-one core (the 1.0 GDS took 3 h 35 min for them on a quieter machine,
-``drc-extra-2``). No result of the
-extra rules is on record for release 1.2.
+First attempt
+-------------
 
-Metal density is not checked, since no metal fill is drawn.
+``make drc-extra`` (``patience = 10``) was started at 13:11 on
+2026-12-21. The main and well reports, written by 13:59, held no marker.
+The extra rules were still running at 18:11 and were stopped by the end of
+that session, so no verdict came from it.
+
+Second attempt
+--------------
+
+``make drc-extra`` was started again at 18:36 the same day, in the first
+minutes of the next session, on the unchanged build. The sign-off copies
+the GDS with the SRAMs as black boxes (``checked.gds``, 55 cells) and runs
+the extra rules flat on one core, as ``-rd threads=1 -rd run_mode=flat``
+on its command line shows. The main (front- and back-end) and well rules
+were done by 19:35 with no marker. The extra rules began at 18:51 and were
+still running at 23:25, when this record was written, 4 h 34 min into them
+on that one core, with the whole sign-off twice, CI and the runs below
+beside them. The sign-off has given no verdict on the extra rules of this
+GDS, and the end of the session stops the run.
+
+The sign-off's extra rules log to ``/dev/null``, and the deck itself logs
+only its start and end, so neither says where the time goes. A copy of the
+sign-off's command on the same ``checked.gds``, with KLayout's operation
+trace (``-d 21``) and a time stamp on each line, ran beside it from 19:13
+(``/var/cache`` only, not part of the project). The deck's rule groups were
+told apart by the deck's line numbers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the extra rules
+     - Time in the traced copy
+   * - loading and the layer derivations
+     - 10 minutes
+   * - contacts grown inside Activ by 6 um in 29 steps of 0.21 um
+       (``size_Cont``, for the latch-up rules LU.d and LU.d1)
+     - 21 minutes, about 45 s a step
+   * - other derivations for the latch-up and well-tie rules
+     - 27 minutes
+   * - N+ Activ that touches an abutted substrate tie
+       (``Abut_PWell_Tie_NAct``, one interaction over the whole die, for
+       the latch-up rules)
+     - 95 minutes (20:11 to 21:46)
+   * - LU.a: N-well ties grown inside N-well by 20 um in 200 steps of
+       0.1 um; LU.c, LU.c1 and LU.d1: ties grown by 6 um in 29 steps each
+     - not reached by then
+
+The latch-up group, run flat over some 25 million Activ polygons of the
+standard-cell rows, takes nearly all of the time: each growth step works on
+every contact or tie of the die. The traced copy was stopped at 21:50, once
+that interaction had ended, to free its 6.5 GB of memory. The extra rules
+cannot be split in the sign-off, which offers only its patience.
+
+The kit's runner
+----------------
+
+The kit's own runner offers what the sign-off does not: its deep
+(hierarchical) mode, threads, and a pool of decks run side by side. It ran
+on the same ``checked.gds`` from 19:02 with every rule table, and the
+extra rules, and no density rules, two decks at a time with three threads
+each::
+
+    run_drc.py --path=checked.gds --topcell=seabed_ofdm --mp=2 --density_thr=3 --no_density
+
+It passed with no marker in any rule::
+
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 15371.36 seconds
+    KLayout DRC Check Passed: No DRC violations detected in the layout.
+    Total DRC Run time: 15377.81 seconds (including execution, analysis, and reporting)
+
+The 37 rule tables of the main deck ran from 19:02 to 21:12, 7,608 s of
+deck time in all (the latch-up table 164 s, contacts 771 s, N-well 745 s),
+and the extra rules from 19:02 to 23:18 (4 h 16 min), about one core on
+average despite three threads. The merged report holds 862 rule
+categories and no marker. So the extra rules are clean on the shipped GDS
+by the kit's own runner, while the sign-off's run of the same rules, flat
+on one core, has not yet ended.
+
+Not run
+-------
+
+* Metal density, since no metal fill is drawn.
+* The inside of the SRAMs, which are the kit's and stand as black boxes.
