@@ -24,14 +24,20 @@ minutes of the next session, on the unchanged build. The sign-off copies
 the GDS with the SRAMs as black boxes (``checked.gds``, 55 cells) and runs
 the extra rules flat on one core, as ``-rd threads=1 -rd run_mode=flat``
 on its command line shows. The main (front- and back-end) and well rules
-were done by 19:35 with no marker. The extra rules began at 18:51 and were
-still running at 23:25, when this record was written, 4 h 34 min into them
-on that one core, with the whole sign-off twice, CI and the runs below
-beside them. The sign-off has given no verdict on the extra rules of this
-GDS, and the end of the session stops the run.
+were done by 19:35 with no marker. The extra rules ran from 18:51 to
+23:56 (18,285 s, 5 h 5 min) on that one core, with the whole sign-off
+twice, CI and the runs below beside them, and found nothing::
 
-The sign-off's extra rules log to ``/dev/null``, and the deck itself logs
-only its start and end, so neither says where the time goes. A copy of the
+    Number of DRC errors for maximum rule set: 0
+    PASS  drc          3 of 3 items passed, 19229 s
+          deck: ran 862 KLayout rules
+
+So the sign-off passes the kit's extra rules on the release 1.2 GDS, in
+5 h 20 min from the start of ``make drc-extra``.
+
+The sign-off's extra rules log to ``/dev/null``, and the deck prints only
+its start and, at the end, a count for each rule, so neither says where the
+time goes. A copy of the
 sign-off's command on the same ``checked.gds``, with KLayout's operation
 trace (``-d 21``) and a time stamp on each line, ran beside it from 19:13
 (``/var/cache`` only, not part of the project). The deck's rule groups were
@@ -85,9 +91,8 @@ The 37 rule tables of the main deck ran from 19:02 to 21:12, 7,608 s of
 deck time in all (the latch-up table 164 s, contacts 771 s, N-well 745 s),
 and the extra rules from 19:02 to 23:18 (4 h 16 min), about one core on
 average despite three threads. The merged report holds 862 rule
-categories and no marker. So the extra rules are clean on the shipped GDS
-by the kit's own runner, while the sign-off's run of the same rules, flat
-on one core, has not yet ended.
+categories and no marker, the same 862 rules that the sign-off counts,
+which agrees with its verdict 38 minutes later.
 
 Not run
 -------

@@ -225,8 +225,8 @@ Not run or not met
 ------------------
 
 * ``signoff run --release`` leaves the kit's extra DRC rules out for a
-  block of over 10,000 cells. Their state on this GDS is in
-  ``runs/drc-extra-3.rst``.
+  block of over 10,000 cells. ``make drc-extra`` ran them separately on
+  this GDS and found no marker in 862 rules (``runs/drc-extra-3.rst``).
 * The bench's processor time is over 40 s, as above. No run was shortened
   by an earlier strobe and a lower iteration limit, which the specification
   allows; that is where its time can be cut next.
