@@ -3,12 +3,13 @@ set -e
 spef=$1
 
 # CORE RESET ROOT
-# The net from the scan bypass mux to the first trunk buffer, _0926_ in the 1.2 netlist, gets a
-# hundred thousand times its resistance, as a cracked wire would.
-awk '
-  $2 == "_0926_" && !id { id = $1 }
+# The net from the scan bypass multiplexer to the core reset tree, found by its connection to the
+# synchronizer (tests/faults/core_reset_mux.py), gets a hundred thousand times its resistance, as a
+# cracked wire would.
+id=$(python3 "$(dirname "$0")/core_reset_mux.py" spef "$spef")
+awk -v id="*$id" '
   net && res && NF == 4 { $4 = $4 * 100000; changed++ }
-  id && $1 == "*D_NET" && $2 == id { net = 1 }
+  $1 == "*D_NET" && $2 == id { net = 1 }
   net && /^\*RES/ { res = 1 }
   net && /^\*END/ { net = 0; res = 0 }
   { print }
