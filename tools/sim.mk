@@ -9,7 +9,7 @@ SIM_HEADERS := $(wildcard tb/*.svh)
 SIM_RUNS ?= workload siso4 idle latency strobe regs core_reset fabric_reset pilots errors mimo_align patterns \
             wake_together wake_alone wake_window wake_mimo wake_axi wake_reset \
             late_start late_mimo late_partner late_disable late_reset late_clear
-SIM_PERIOD := 11.764
+SIM_PERIOD ?= 11.764
 SIM_JOBS ?= 4
 
 # Kit models are read in place as libraries; -DFUNCTIONAL picks the SRAMs' behavioural model.
