@@ -1,10 +1,35 @@
 SHELL := /bin/bash
+
+# Layout settings of the 100 MHz grade (see SPEED GRADES below).
+GRADE_100_SETTINGS := MACRO_CLOCK=branch MACRO_LATENCY=-1.0
 DESIGN := seabed_ofdm
-BUILD := build/$(DESIGN)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 RTL ?= $(sort $(wildcard rtl/*.v))
-SDC_FUNC := constraints/func.sdc
-SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+# SPEED GRADES
+# GRADE picks the configuration: empty for the released 85 MHz block, 100 for the 100 MHz grade
+# (architecture, section Speed grade at 100 MHz). Both build the same RTL, each with its own
+# constraints, sign-off configuration, build folder and layout settings. GRADE_SETTINGS are handed
+# to the layout stages and counted in their digests; the released block has none, so its stages
+# run as before.
+GRADE ?=
+ifeq ($(GRADE),)
+  CORE_PERIOD := 11.764
+  GRADE_SETTINGS :=
+else ifeq ($(GRADE),100)
+  CORE_PERIOD := 10.0
+  GRADE_SETTINGS := $(GRADE_100_SETTINGS)
+else
+  $(error GRADE is empty for the 85 MHz block or 100 for the 100 MHz grade, not $(GRADE))
+endif
+CONFIG := $(DESIGN)$(if $(GRADE),_$(GRADE))
+BUILD := build/$(CONFIG)
+CONSTRAINTS := constraints$(if $(GRADE),/$(CONFIG))
+SDC_FUNC := $(CONSTRAINTS)/func.sdc
+SDC_FILES := $(sort $(wildcard $(CONSTRAINTS)/*.sdc))
+SIGNOFF_DIR := build/signoff$(if $(GRADE),/$(CONFIG))
+SIM_PERIOD := $(CORE_PERIOD)
+export POWER_PERIOD_NS := $(if $(GRADE),$(CORE_PERIOD))
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 
@@ -62,11 +87,11 @@ $(NETLIST) $(BUILD)/synth/synchronizers.txt &: $(BUILD)/synth/inputs.sum
 # and writes an .odb for the router and a .def for OpenROAD and the sign-off.
 define stage
 $(BUILD)/$(1).sum: flow/$(2).tcl flow/load.tcl $(3) $(4) FORCE
-	$$(call digest,$(PLATFORM_DIR))
+	$$(call digest,$(PLATFORM_DIR) $(GRADE_SETTINGS))
 
 $(BUILD)/$(1).odb $(BUILD)/$(1).def &: $(BUILD)/$(1).sum
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	STAGE=$(1) $(if $(filter %.odb,$(3)),INPUT_DB=$(3)) NETLIST=$(NETLIST) SDC=$(SDC_FUNC) \
+	STAGE=$(1) $(if $(filter %.odb,$(3)),INPUT_DB=$(3)) NETLIST=$(NETLIST) SDC=$(SDC_FUNC) $(GRADE_SETTINGS) \
 	  SYNCHRONIZERS=$(BUILD)/synth/synchronizers.txt \
 	  $(PNR) -log $(BUILD)/logs/$(1).log flow/$(2).tcl > /dev/null \
 	  || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
@@ -162,7 +187,7 @@ $(VIEWS)/sdc_%.sum: $(BUILD)/final.odb flow/views.tcl flow/load.tcl $(SDC_FILES)
 	$(call digest,$(PLATFORM_DIR))
 
 $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc): $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/sdc_%.sum
-	$(call view,sdc_$*,SDC=constraints/$*.sdc SPEF=$(VIEWS)/$(DESIGN)_typ.spef)
+	$(call view,sdc_$*,SDC=$(CONSTRAINTS)/$*.sdc SPEF=$(VIEWS)/$(DESIGN)_typ.spef)
 
 $(VIEWS)/$(DESIGN)_func_undriven.sdc: $(VIEWS)/$(DESIGN)_func.sdc
 	grep -v "^set_driving_cell" $< > $@
@@ -206,7 +231,7 @@ $(BUILD)/reports/timing_%.sum: $(BUILD)/8_detail_place.odb flow/report_timing.tc
 	$(call digest,$(PLATFORM_DIR))
 
 $(BUILD)/reports/timing_%.txt: $(BUILD)/reports/timing_%.sum
-	STAGE=report_$* INPUT_DB=$(BUILD)/8_detail_place.odb SDC=constraints/$*.sdc MODE=$* \
+	STAGE=report_$* INPUT_DB=$(BUILD)/8_detail_place.odb SDC=$(CONSTRAINTS)/$*.sdc MODE=$* \
 	  $(PNR) -log $(BUILD)/logs/report_$*.log flow/report_timing.tcl > /dev/null \
 	  || { tail -30 $(BUILD)/logs/report_$*.log; exit 1; }
 
@@ -273,22 +298,22 @@ equivalence: $(BUILD)/7_scan_stitch.odb
 # The whole run, then the project's own checks on the final netlist and layout: scan flush,
 # clock-gating share, four-state reset check, power shares, the floorplan check and the pairing
 # runs on the final netlist. The parts run side by side, each writing its own log under
-# build/signoff; every part runs, and any failure fails the target.
+# $(SIGNOFF_DIR); every part runs, and any failure fails the target.
 OWN_CHECKS := scan-flush gating-ratio xcheck-netlist power-shares
 
 signoff: $(BUILD)/$(DESIGN).gds views
-	@mkdir -p build/signoff
-	@for part in full own pairing; do rm -f build/signoff/$$part.log build/signoff/$$part.status; done
-	@{ signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full > build/signoff/full.log 2>&1; \
-	  echo $$? > build/signoff/full.status; } & \
-	{ $(MAKE) --no-print-directory own-checks > build/signoff/own.log 2>&1; echo $$? > build/signoff/own.status; } & \
-	{ $(MAKE) --no-print-directory pairing-netlist > build/signoff/pairing.log 2>&1; \
-	  echo $$? > build/signoff/pairing.status; } & \
+	@mkdir -p $(SIGNOFF_DIR)
+	@for part in full own pairing; do rm -f $(SIGNOFF_DIR)/$$part.log $(SIGNOFF_DIR)/$$part.status; done
+	@{ signoff run signoff/$(CONFIG).toml -j $(THREADS) --out $(SIGNOFF_DIR)/full > $(SIGNOFF_DIR)/full.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/full.status; } & \
+	{ $(MAKE) --no-print-directory own-checks > $(SIGNOFF_DIR)/own.log 2>&1; echo $$? > $(SIGNOFF_DIR)/own.status; } & \
+	{ $(MAKE) --no-print-directory pairing-netlist > $(SIGNOFF_DIR)/pairing.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/pairing.status; } & \
 	wait; \
 	status=0; \
 	for part in full own pairing; do \
-	  echo "=== $$part"; cat build/signoff/$$part.log; \
-	  [ "$$(cat build/signoff/$$part.status 2>/dev/null)" = 0 ] || { echo "=== $$part FAILED"; status=1; }; \
+	  echo "=== $$part"; cat $(SIGNOFF_DIR)/$$part.log; \
+	  [ "$$(cat $(SIGNOFF_DIR)/$$part.status 2>/dev/null)" = 0 ] || { echo "=== $$part FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -305,14 +330,14 @@ own-checks:
 # run on one core and had not finished after the default 180 minutes on this die, so the time-outs
 # are ten times the tool's own here, and the target stays outside the CI and the whole run.
 drc-extra: $(BUILD)/$(DESIGN).gds
-	@mkdir -p build/signoff/extra
-	{ echo "patience = 10"; sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN).toml; } \
-	  > build/signoff/extra/$(DESIGN).toml
-	grep -q "^extra_rules = true$$" build/signoff/extra/$(DESIGN).toml
-	signoff run build/signoff/extra/$(DESIGN).toml --only drc -j 2 --out build/signoff/drc_extra
+	@mkdir -p $(SIGNOFF_DIR)/extra
+	{ echo "patience = 10"; sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(CONFIG).toml; } \
+	  > $(SIGNOFF_DIR)/extra/$(CONFIG).toml
+	grep -q "^extra_rules = true$$" $(SIGNOFF_DIR)/extra/$(CONFIG).toml
+	signoff run $(SIGNOFF_DIR)/extra/$(CONFIG).toml --only drc -j 2 --out $(SIGNOFF_DIR)/drc_extra
 
 signoff-timing: $(BUILD)/final.def
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only slack,electrical,clocks --out build/signoff/timing
+	signoff run signoff/$(CONFIG).toml -j $(THREADS) --only slack,electrical,clocks --out $(SIGNOFF_DIR)/timing
 
 # SRAM PATHS
 # Worst read and write slack of every macro on the routed layout, at the slow and fast corners.
@@ -431,11 +456,11 @@ cases:
 FUNCTION_JOBS ?= 8
 
 signoff-function:
-	signoff run signoff/$(DESIGN).toml -j $(FUNCTION_JOBS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/function
+	signoff run signoff/$(CONFIG).toml -j $(FUNCTION_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_DIR)/function
 
 early: $(BUILD)/8_detail_place.def
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/early
+	signoff run signoff/$(CONFIG).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/early
 
 clean:
 	rm -rf $(BUILD)

@@ -25,11 +25,14 @@ cp "$netlist" "$power_dir/netlist.v"
 # at zero, because the bench fails from unknown or random flop values. The three runs go side by side.
 bench_dir=${BENCH_DIR:-tb}
 bench=(--zero --top seabed_ofdm_tb +incdir+$bench_dir $bench_dir/seabed_ofdm_tb.sv "$power_dir/netlist.v" $GATE_MODELS)
+# POWER_PERIOD_NS sets a grade's core period; without it the bench keeps its own (11.764 ns).
+period=()
+[[ -n ${POWER_PERIOD_NS:-} ]] && period=(+period_ns=$POWER_PERIOD_NS)
 
 measure() {
   local run=$1
   local start=$(date +%s)
-  $GATE_SIM "${bench[@]}" +test=$run > "$power_dir/$run.log" 2>&1
+  $GATE_SIM "${bench[@]}" +test=$run "${period[@]}" > "$power_dir/$run.log" 2>&1
   local status=$?
   local verdict=FAIL
   if [[ $status -eq 0 ]] && [[ $(grep "^BENCH" "$power_dir/$run.log") == "BENCH PASS" ]]; then
@@ -45,7 +48,7 @@ measure() {
   fi
 
   start=$(date +%s)
-  $GATE_SIM --activity "$power_dir/$run.saif" seabed_ofdm_tb.dut "$from_ns" "$to_ns" "${bench[@]}" +test=$run \
+  $GATE_SIM --activity "$power_dir/$run.saif" seabed_ofdm_tb.dut "$from_ns" "$to_ns" "${bench[@]}" +test=$run "${period[@]}" \
     > "$power_dir/$run.activity.log" 2>&1 || rm -f "$power_dir/$run.saif"
   echo "$run: activity in $(( $(date +%s) - start )) s"
   echo "$verdict $from_ns $to_ns" > "$power_dir/$run.window"

@@ -128,11 +128,13 @@ puts "activity from the testbench on $source, zero delay, registers starting at 
 puts "SRAM power is printed apart and is not in the shares"
 puts [format "%-9s %-5s %-22s %9s %8s %11s %8s %9s %9s %9s" run bench "window ns" cycles pins "cells mW" \
   "seq mW" "comb mW" "clock mW" "SRAM mW"]
+# Cycles at the grade's core period (POWER_PERIOD_NS), or the bench's own 11.764 ns.
+set period_ns [expr {[info exists ::env(POWER_PERIOD_NS)] && $::env(POWER_PERIOD_NS) ne "" ? $::env(POWER_PERIOD_NS) : 11.764}]
 foreach run {idle siso4 workload} {
   if {![dict exists $result $run cells]} { continue }
   lassign [dict get $result $run window] from_ns to_ns
   puts [format "%-9s %-5s %-22s %9.0f %7.1f%% %11.4f %8.4f %9.4f %9.4f %9.4f" $run [dict get $result $run bench] \
-    "$from_ns-$to_ns" [expr {($to_ns - $from_ns) / 11.764}] [dict get $result $run annotated] \
+    "$from_ns-$to_ns" [expr {($to_ns - $from_ns) / $period_ns}] [dict get $result $run annotated] \
     [expr {1e3 * [dict get $result $run cells]}] [expr {1e3 * [dict get $result $run Sequential]}] \
     [expr {1e3 * [dict get $result $run Combinational]}] [expr {1e3 * [dict get $result $run Clock]}] \
     [expr {1e3 * [dict get $result $run macros]}]]
