@@ -145,7 +145,7 @@ RC_CORNERS := min typ max
 VIEW_CORNERS := slow typ fast
 RC_REFERENCE := $(PLATFORM_DIR)/rcx_patterns.rules
 KIT_RC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-CHECK_VIEWS := $(PYTHON_EXE) scripts/check_views.py
+CHECK_VIEWS := CONSTRAINTS=$(CONSTRAINTS) $(PYTHON_EXE) scripts/check_views.py
 VIEW_FILES := $(BUILD)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v \
   $(foreach rc,$(RC_CORNERS),$(VIEWS)/$(DESIGN)_$(rc).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \

@@ -28,6 +28,8 @@ SRAM_PREFIX = "RM_IHPSG13_"
 views = Path(sys.argv[1])
 gds_path = Path(sys.argv[2])
 repository = Path(__file__).resolve().parent.parent
+# The grade's constraints folder (CONSTRAINTS, from the Makefile), or the released one.
+constraints_dir = repository / os.environ.get("CONSTRAINTS", "constraints")
 platform = Path(os.environ.get("PLATFORM_DIR", ""))
 
 files = {
@@ -597,7 +599,7 @@ for mode in MODES:
             problems.append("set_driving_cell names a library")
 
         # Expected figures from the constraints
-        constraints = (repository / "constraints" / f"{mode}.sdc").read_text()
+        constraints = (constraints_dir / f"{mode}.sdc").read_text()
         variables = dict(re.findall(r"^set\s+(\w+_period)\s+([\d.]+)", constraints, re.M))
         cases = {}
         for value, names in re.findall(r"^set_case_analysis\s+(\d)\s+\[get_ports\s+\{([^}]*)\}\]", constraints, re.M):
@@ -639,7 +641,7 @@ for mode in MODES:
         if unknown:
             problems.append(f"budgets on unknown ports, such as {unknown[0]}")
 
-        crossings = (repository / "constraints" / "crossings.sdc").read_text()
+        crossings = (constraints_dir / "crossings.sdc").read_text()
         expected = exceptions(statements(crossings), variables)
         written = exceptions(lines, variables)
         if written != expected:
