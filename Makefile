@@ -300,11 +300,13 @@ equivalence: $(BUILD)/7_scan_stitch.odb
 # runs on the final netlist. The parts run side by side, each writing its own log under
 # $(SIGNOFF_DIR); every part runs, and any failure fails the target.
 OWN_CHECKS := scan-flush gating-ratio xcheck-netlist power-shares
+# SIGNOFF_FLAGS adds options to the whole run, such as --record or --release.
+SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/$(DESIGN).gds views
 	@mkdir -p $(SIGNOFF_DIR)
 	@for part in full own pairing; do rm -f $(SIGNOFF_DIR)/$$part.log $(SIGNOFF_DIR)/$$part.status; done
-	@{ signoff run signoff/$(CONFIG).toml -j $(THREADS) --out $(SIGNOFF_DIR)/full > $(SIGNOFF_DIR)/full.log 2>&1; \
+	@{ signoff run signoff/$(CONFIG).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full > $(SIGNOFF_DIR)/full.log 2>&1; \
 	  echo $$? > $(SIGNOFF_DIR)/full.status; } & \
 	{ $(MAKE) --no-print-directory own-checks > $(SIGNOFF_DIR)/own.log 2>&1; echo $$? > $(SIGNOFF_DIR)/own.status; } & \
 	{ $(MAKE) --no-print-directory pairing-netlist > $(SIGNOFF_DIR)/pairing.log 2>&1; \
