@@ -342,13 +342,17 @@ signoff-timing: $(BUILD)/final.def
 	signoff run signoff/$(CONFIG).toml -j $(THREADS) --only slack,electrical,clocks --out $(SIGNOFF_DIR)/timing
 
 # SRAM PATHS
-# Worst read and write slack of every macro on the routed layout, at the slow and fast corners.
-macro-paths: $(BUILD)/final.def
-	@for corner in slow_1p08V_125C:slow_1p08V_125C fast_1p32V_m40C:fast_1p32V_m55C; do \
-	  CORNER=$${corner%%:*} MACRO_CORNER=$${corner##*:} DEF=$< SDC=$(SDC_FUNC) SPEF=$(BUILD)/$(DESIGN).spef \
-	    openroad -threads $(THREADS) -no_splash -exit scripts/macro_paths.tcl 2>&1 \
-	    | grep -v "^\[INFO\|^\[WARNING" | sed "s/^/$${corner%%:*}  /" || exit 1; \
-	done | tee $(BUILD)/reports/macro_paths.txt
+# Worst read and write slack of every macro on the routed layout, with its clock's lead on its
+# read-capture registers: the slow corner with maximum RC, the fast one with minimum RC. Both
+# corners run, and the target fails if either fails.
+macro-paths: $(VIEWS)/$(DESIGN)_min.spef $(VIEWS)/$(DESIGN)_max.spef
+	@set -o pipefail; status=0; \
+	{ for corner in slow_1p08V_125C:slow_1p08V_125C:max fast_1p32V_m40C:fast_1p32V_m55C:min; do \
+	    IFS=: read cell macro rc <<< "$$corner"; \
+	    CORNER=$$cell MACRO_CORNER=$$macro DEF=$(BUILD)/final.def SDC=$(SDC_FUNC) SPEF=$(VIEWS)/$(DESIGN)_$$rc.spef \
+	      openroad -threads $(THREADS) -no_splash -exit scripts/macro_paths.tcl 2>&1 \
+	      | grep -v "^\[INFO\|^\[WARNING" | sed "s/^/$$cell $$rc  /" || status=1; \
+	  done; exit $$status; } | tee $(BUILD)/reports/macro_paths.txt
 
 # RESET TREES
 # Buffers, depth, insertion delay, recovery and removal of both synchronized resets, and the
