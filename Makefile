@@ -261,7 +261,7 @@ $(BUILD)/$(DESIGN)_routed.png: $(BUILD)/picture_routed.sum
 
 copy-picture: $(BUILD)/$(DESIGN)_routed.png
 	@mkdir -p doc
-	cp $< doc/layout.png
+	cp $< doc/layout$(if $(GRADE),_$(GRADE)).png
 
 # CHECKS
 # The flow as CI runs it: synthesis to global placement, with the scan chains stitched for the
