@@ -12,7 +12,9 @@ only. Its cases on symbol pairing in MIMO were then run as probes on the
 released RTL, and four of them were faults of release 1.0's release rules,
 which release 1.2 fixes in its RTL. The changed sections of release 1.2 had
 a reading of their own (R5), again with the requirements and those sections
-only, and the specification was fixed before the RTL. The pairing runs are
+only, and the specification was fixed before the RTL. The 100 MHz grade's
+plan had a reading of its own (GR), against the requirements and the routed
+1.2 figures. The pairing runs are
 named by their ``+run`` value (``make pairing``, ``tests/pairing``). Each row gives the failing
 case, its severity, the fix now in the specification, and the bench run or
 layout run that covers it. Bench runs are named by their ``+test`` value;
@@ -402,3 +404,39 @@ the ``wake_*`` runs belong to the second bench top, ``seabed_ofdm_wake_tb``.
      - The specification states, as since 1.0, that a MIMO symbol arrives
        when its later half arrives.
      - ``mimo_to_siso``, ``mimo_to_siso_chain0_late``
+   * - GR-1
+     - The 100 MHz grade's extra SRAM clock lead had no source: each SRAM's
+       clock pin already sits near its unit gate's output, and a later
+       register side costs the paths that leave it.
+     - major
+     - The lead comes from a clock branch for the SRAMs above the unit gate
+       with the same enable, or from a later read-capture strip, read
+       before choosing (specification, section Speed grade at 100 MHz).
+     - placed and tree trials at 10.0 ns with the lead at each SRAM and the
+       worst paths leaving the capture strips and into the clock-gate
+       enables (run record ``grade-100-place``)
+   * - GR-2
+     - Hold buffers at the SRAM inputs were planned, which an earlier SRAM
+       clock does not need.
+     - minor
+     - No hold buffer is planned at an SRAM input; input setup and read
+       hold are budgeted at both corners with the lead measured at each.
+     - ``make GRADE=100 macro-paths``, read and write setup and hold of
+       every SRAM at the slow and the fast corner (run record
+       ``grade-100-macro-paths``)
+   * - GR-3
+     - The released design file cannot carry a 10.0 ns bench: the sign-off
+       appends the first clock's period, 11.764 ns, to every run.
+     - moderate
+     - The grade has its own design file with the core clock at 10.0 ns and
+       the same twelve runs.
+     - the grade's design and bench checks, and the power shares at
+       10.0 ns (run record ``release-5``)
+   * - GR-4
+     - The crossing bounds follow the core period, and a coverage
+       exclusion's reason says that the core runs at twice the fabric rate.
+     - minor
+     - The grade's crossing and reset-recovery bounds are 10.0 ns, and the
+       reason is restated for 2.35 times.
+     - the grade's crossings and exceptions checks and its reset-tree check
+       at 10.0 ns (run record ``release-5``)

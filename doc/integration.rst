@@ -71,6 +71,29 @@ Pairing holds only while each IFFT returns exactly the symbols that it was
 sent. An IFFT that keeps a symbol from before a core reset of the block alone
 shifts that chain's tags by one until it returns no more than it was sent.
 
+The 100 MHz grade
+-----------------
+
+Release 1.3 adds ``seabed_ofdm_100``, the same block with ``core_clk`` at
+100 MHz (specification, section Speed grade at 100 MHz). Its pins, layers,
+outline, macro placement, power grid, register map and behaviour are the
+85 MHz block's; ``fabric_clk`` stays at 42.5 MHz. What the chip sees
+differently:
+
+* The core-clock port budgets are 4.0 ns (cell, carrier, IFFT and the scan
+  ports), 5.5 ns (guard interval) and 5.0 ns (strobe), counted from the mean
+  clock arrival at the block's registers, as at 85 MHz.
+* The clock tree is deeper: the core registers' mean insertion delay at the
+  tree stage is 2.40 ns against the 85 MHz block's 2.09 ns (slow corner,
+  the router's estimate), and each SRAM is clocked about
+  1.0 ns ahead of its registers at the slow corner through a branch gate of
+  its own. The Liberty views give the grade's own clock-to-output delays.
+* The views are built with ``make GRADE=100 gds views``: the GDS in
+  ``build/seabed_ofdm_100/`` and every other view in
+  ``build/seabed_ofdm_100/views/``, under the same file names as the 85 MHz
+  block's, whose top cell is also ``seabed_ofdm``. A chip takes one of the
+  two.
+
 Clocks and resets
 -----------------
 

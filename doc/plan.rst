@@ -908,6 +908,93 @@ fill leaves 103,101 - 16,384 = 86,717 cycles for passes and their finishing
 margin, so 16 passes of 4,200 cycles fit at two lanes (67,200) and 10 passes
 of 8,296 at one lane (82,960).
 
+Speed grade at 100 MHz
+----------------------
+
+The 100 MHz grade, ``seabed_ofdm_100``, is a second configuration of the
+same block: the 1.2 RTL unchanged, on the same outline, macro placement, pin
+placement, power grid, reset trees and floorplan, with its own constraints
+(``constraints/seabed_ofdm_100``), clock plan, build folder
+(``build/seabed_ofdm_100``), sign-off configuration
+(``signoff/seabed_ofdm_100.toml``, design file
+``designs/seabed_ofdm_100.json``) and hand-off views. ``make GRADE=100``
+builds it; the 85 MHz block, ``seabed_ofdm``, stays the default and gives
+the released netlists and DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 85 MHz, released
+     - 100 MHz grade
+   * - core clock, func
+     - 11.764 ns
+     - 10.000 ns
+   * - fabric clock, func
+     - 23.529 ns
+     - 23.529 ns: the host's bus clock, from its own source
+   * - uncertainty
+     - setup 0.35 (core) and 0.70 ns (fabric), hold 0.05 ns
+     - the same
+   * - shift mode
+     - 40 ns on both clocks
+     - the same
+   * - cell, carrier and IFFT ports; scan ports
+     - 4.7 ns
+     - 4.0 ns (each core-clock budget keeps its share of the period)
+   * - guard-interval ports
+     - 6.5 ns
+     - 5.5 ns
+   * - symbol strobe
+     - 5.9 ns
+     - 5.0 ns
+   * - AXI4-Lite
+     - 11.8 ns
+     - 11.8 ns
+   * - crossings and core reset recovery
+     - bounded by 11.764 ns
+     - bounded by 10.0 ns
+   * - goals
+     - pass 4,200 and symbol 103,000 cycles; die 7.78 to 7.90 mm2
+     - the same (the grade's shortest 8K symbol is 121,176 cycles, so
+       103,000 is the stricter bound)
+   * - cells, IR drop, layers, power shares, gated flops
+     - 62,000; 3 %; Metal1 to Metal5, grid on Metal5 and TopMetal1; 15 % and
+       40 %; 90 %
+     - the same, with power from the bench's activity at 100 MHz
+
+Budgets at 10.0 ns, slow corner:
+
+* 2048x64 read: 10.0 - 0.35 - 9.14 x 1.05 - 0.33 - 0.18 leaves about
+  -0.4 ns with ideal clocks, so the read needs about 1.0 ns of SRAM clock
+  lead to keep about +0.6 ns. Each SRAM's clock pin already sits near its
+  unit gate's output, so the lead comes from a clock branch: each unit gate
+  that clocks SRAMs has a twin of the same cell, on the same chain clock,
+  enable and test enable, whose output clocks only its two SRAMs, and the
+  tree builder is asked for 1.0 ns of lead on the SRAM pins. The twin is
+  added by the tree stage of the layout (a setting of the grade), so the RTL
+  and its synthesized netlist are the 85 MHz block's, and the final netlist
+  is proved equal to the synthesized one.
+* The lead costs the SRAM inputs' setup (8.5 ns or more at 85 MHz, about
+  6.2 ns at 10.0 ns) and the read data's hold (2.4 ns or more, less the
+  extra lead at the fast corner). It helps the write hold, so no hold
+  buffer is planned at an SRAM input.
+* Register-to-register paths had at least 1.9 ns at 85 MHz, so at least
+  about +0.14 ns at 100 MHz before any repair.
+* Core-clock ports: 10.0 - 0.35 - 4.0 = 5.65 ns inside the block (guard
+  interval 4.15 ns, strobe 4.65 ns). The ready inputs that drive their
+  output registers' hold select have 5.65 ns (``carrier<N>_ready``) and
+  4.15 ns (``gi<N>_ready``) for one multiplexer level and its fan-out.
+* Crossings: both crossing directions and the core reset's recovery are
+  bounded by 10.0 ns. The core runs 2.35 times as fast as the fabric; the
+  handshakes do not depend on the ratio while the core is the faster clock.
+
+Verification is the released bench. The grade's design file has the core
+clock at 10.0 ns and the same twelve runs as ``design.json``, so that the
+sign-off runs each at 10.0 ns. The wake-up and late-symbol benches and the
+29 pairing runs run on the RTL and on the grade's final netlist, and the
+power shares take the bench's activity at 10.0 ns.
+
 Functional ECOs
 ---------------
 
@@ -981,3 +1068,6 @@ flops and the 3.02 mm2 of macros at 52 % (section Floorplan), and
   pairing cases in its twelve runs, the control survivors that change no
   output are proven, and every own check but the power shares is planted
   with a fault in the release run (run record ``release-4``).
+* Release 1.3 adds the 100 MHz grade (section Speed grade at 100 MHz) on the
+  1.2 RTL and floorplan, with the 85 MHz block unchanged (run records
+  ``grade-100-place``, ``grade-100-macro-paths`` and ``release-5``).
