@@ -51,7 +51,7 @@ export DESIGN PLATFORM_DIR
 export BUILD_DIR := $(BUILD)
 export ROUTER_THREADS := 8
 
-.PHONY: all synth floorplan place route gds views signoff signoff-timing signoff-function test cases macro-paths report picture picture-routed ci-flow reset-tree \
+.PHONY: all synth floorplan place route gds views signoff signoff-timing signoff-function grade-function test cases macro-paths report picture picture-routed ci-flow reset-tree \
         equivalence early check-floorplan check-floorplan-fails check-views check-views-fails drc-extra copy-picture clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/reports/%.sum $(BUILD)/views/%.sum
@@ -464,6 +464,10 @@ FUNCTION_JOBS ?= 8
 signoff-function:
 	signoff run signoff/$(CONFIG).toml -j $(FUNCTION_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_DIR)/function
+
+# A grade's lock, design file and bench at its own core period, as CI runs them.
+grade-function:
+	signoff run signoff/$(CONFIG).toml -j $(FUNCTION_JOBS) --only lock,design,bench --out $(SIGNOFF_DIR)/function
 
 early: $(BUILD)/8_detail_place.def
 	signoff run signoff/$(CONFIG).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/early

@@ -41,6 +41,7 @@ step early make early
 step floorplan make check-floorplan
 step xcheck make xcheck
 step pairing make pairing
+step grade-100 make GRADE=100 grade-function FUNCTION_JOBS=4
 
 wait "$function_pid"
 echo "=== function"
