@@ -31,3 +31,11 @@ full12,signoff,1.907,0,0.055,0,0,4094288,66740
 release-3,signoff,1.907,0,0.055,0,0,4094288,66740
 release-4-read,signoff,1.907,0,0.055,0,0,4094288,66740
 release-4,signoff,1.907,0,0.055,0,0,4094288,66740
+grade-100-place,8_detail_place,-0.395,-64.430,-0.604,,,,
+grade-100-cts-unit-gate,9_cts,0.04,0,-0.18,,,,
+grade-100-cts-capture-later,9_cts,0.52,0,-0.24,,,,
+grade-100-cts-branch-0.5,9_cts,-0.00,-0.00,-0.22,,,,
+grade-100-cts-branch-1.0,9_cts,0.51,0,-0.07,,,,
+grade-100-cts-branch-1.2,9_cts,0.68,0,-0.08,,,,
+grade-100-layout,final,0.572,0,0.101,0,0,4091197,66867
+grade-100-timing,signoff,0.637,0,0.063,,,,

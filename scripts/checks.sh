@@ -33,6 +33,15 @@ rm -f build/ci/function.log build/ci/function.status
 } &
 function_pid=$!
 
+# The 100 MHz grade's lock, design file and bench at 10.0 ns, beside the others too.
+rm -f build/ci/grade-100.log build/ci/grade-100.status
+{
+    start=$SECONDS
+    make GRADE=100 grade-function FUNCTION_JOBS=4 > build/ci/grade-100.log 2>&1
+    echo "$? $((SECONDS - start))" > build/ci/grade-100.status
+} &
+grade_pid=$!
+
 step model python3 -m pytest -q model
 step cases bash -c "python3 model/gen_cases.py > /dev/null && git diff --exit-code --stat -- tests/cases"
 step flow make ci-flow
@@ -41,21 +50,25 @@ step early make early
 step floorplan make check-floorplan
 step xcheck make xcheck
 step pairing make pairing
-step grade-100 make GRADE=100 grade-function FUNCTION_JOBS=4
 
-wait "$function_pid"
-echo "=== function"
-cat build/ci/function.log
-read -r function_status function_seconds < build/ci/function.status 2>/dev/null \
-    || { function_status=1; function_seconds="?"; }
-if [ "$function_status" = 0 ]; then
-    passed=$((passed + 1))
-    echo "--- function passed in $function_seconds s, beside the steps above"
-else
-    failed=$((failed + 1))
-    failures="$failures function"
-    echo "--- function FAILED in $function_seconds s, beside the steps above"
-fi
+# beside(name, pid): wait for a check that ran beside the steps, print its log and count it.
+beside() {
+    local name="$1" pid="$2" status seconds
+    wait "$pid"
+    echo "=== $name"
+    cat "build/ci/$name.log"
+    read -r status seconds < "build/ci/$name.status" 2>/dev/null || { status=1; seconds="?"; }
+    if [ "$status" = 0 ]; then
+        passed=$((passed + 1))
+        echo "--- $name passed in $seconds s, beside the steps above"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "--- $name FAILED in $seconds s, beside the steps above"
+    fi
+}
+beside function "$function_pid"
+beside grade-100 "$grade_pid"
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
