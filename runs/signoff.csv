@@ -22,3 +22,26 @@ seabed_ofdm,setup_slack_ns,1.90678
 seabed_ofdm,synth_cells,57658
 seabed_ofdm,timed_endpoints,39716
 seabed_ofdm,wire_length_um,4.33151e+06
+seabed_ofdm_100,bench_latency_cells,37278
+seabed_ofdm_100,bench_latency_max,4
+seabed_ofdm_100,bench_latency_min,4
+seabed_ofdm_100,bench_pass_cycles,4158
+seabed_ofdm_100,bench_power_from_ns,3.14402e+06
+seabed_ofdm_100,bench_power_to_ns,5.20402e+06
+seabed_ofdm_100,bench_release_checks,6
+seabed_ofdm_100,bench_release_delay_max,4224
+seabed_ofdm_100,bench_release_delay_min,4224
+seabed_ofdm_100,bench_symbol_cycles,82942
+seabed_ofdm_100,cell_area_um2,1.06888e+06
+seabed_ofdm_100,core_area_um2,7.72717e+06
+seabed_ofdm_100,die_area_um2,7.85641e+06
+seabed_ofdm_100,excepted_endpoints,5436
+seabed_ofdm_100,exceptions,10
+seabed_ofdm_100,hold_slack_ns,0.062696
+seabed_ofdm_100,max_delays_ns,73.529
+seabed_ofdm_100,period_ns,10
+seabed_ofdm_100,power_mw,38.5797
+seabed_ofdm_100,setup_slack_ns,0.636833
+seabed_ofdm_100,synth_cells,57761
+seabed_ofdm_100,timed_endpoints,39724
+seabed_ofdm_100,wire_length_um,4.30408e+06
