@@ -74,6 +74,53 @@ cells' pins annotated in each run:
      - 100 %
      - 23.50
 
+The 100 MHz grade
+~~~~~~~~~~~~~~~~~
+
+The same runs on the 100 MHz grade's final routed netlist, with the bench at
+10.0 ns (``make GRADE=100 power-shares``, from ``make GRADE=100 signoff`` on
+commit 0fccf28, run ``grade-100-signoff`` in ``runs/release-5.rst``), 100 %
+of the cells' pins annotated in each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock tree mW
+     - Sequential mW
+     - Combinational mW
+     - Cells mW
+     - Share of full load
+     - SRAMs mW
+   * - idle
+     - 0.292
+     - 0.086
+     - 0.007
+     - 0.385
+     - 0.8 %
+     - 0.010
+   * - SISO, four passes
+     - 3.46
+     - 6.98
+     - 1.18
+     - 11.62
+     - 25.0 %
+     - 1.74
+   * - full load
+     - 11.20
+     - 27.20
+     - 8.17
+     - 46.57
+     - 100 %
+     - 27.60
+
+Full load at 100 MHz is 46.6 mW in the standard cells and 27.6 mW in the
+SRAMs, 1.16 and 1.17 times the 85 MHz figures for a clock 1.18 times as
+fast. The grade's clock tree draws 11.20 mW at full load, 4 % under the
+85 MHz block's 9.91 mW scaled by the clock alone, on another placement and
+tree; the cause was not analysed. Its idle share stays at 0.8 %. The
+windows are the same 20,000 and 206,000 cycles, 15 % shorter in time.
+
 Release 1.0 (run ``release-1``) gave 0.286, 9.65 and 39.52 mW, 0.7 % and
 24.4 %. Against release 1.0.1 the idle clock tree rose from 0.161 to 0.240 mW
 on the new layout; the cause was not analysed, and the share stays far
