@@ -70,6 +70,11 @@ Results
      - pass
      - fail on both share limits
 
+The siso4 and workload windows open about 0.1 and 0.2 ms earlier than on
+the clean netlist (1,553,377.4 and 3,400,007.8 ns in the clean run of
+``runs/release-5.rst``); the shift was not traced. Each window still spans
+the same 206,000 cycles.
+
 Held open, the chain trees and registers draw about 42 mW whether or not a
 symbol is in flight, so both shares fail their limits while every bench run
 passes. The check is seen failing on its limits.
