@@ -8,7 +8,7 @@ RTL ?= $(sort $(wildcard rtl/*.v))
 
 # SPEED GRADES
 # GRADE picks the configuration: empty for the released 85 MHz block, 100 for the 100 MHz grade
-# (architecture, section Speed grade at 100 MHz). Both build the same RTL, each with its own
+# (specification, section Speed grade at 100 MHz). Both build the same RTL, each with its own
 # constraints, sign-off configuration, build folder and layout settings. GRADE_SETTINGS are handed
 # to the layout stages and counted in their digests; the released block has none, so its stages
 # run as before.

@@ -1,7 +1,7 @@
 The 100 MHz grade: trial at placement and the SRAM clock plan
 ============================================================
 
-The first runs of ``seabed_ofdm_100`` (architecture, section Speed grade at
+The first runs of ``seabed_ofdm_100`` (specification, section Speed grade at
 100 MHz; design review, GR-1 and GR-2): the 1.2 RTL synthesized with the
 grade's constraints, placed on the released floorplan, and read by class of
 path before the clock plan was chosen. Commit 00f4790 holds the scripts;

@@ -1,5 +1,5 @@
 # The 100 MHz speed grade: the released RTL, bench and floorplan with the core clock at 10.0 ns
-# (architecture, section Speed grade at 100 MHz). Its function settings are the 85 MHz block's.
+# (specification, section Speed grade at 100 MHz). Its function settings are the 85 MHz block's.
 include = "signoff/seabed_ofdm_100.limits.toml"
 design = "designs/seabed_ofdm_100.json"
 
