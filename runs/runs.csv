@@ -39,3 +39,6 @@ grade-100-cts-branch-1.0,9_cts,0.51,0,-0.07,,,,
 grade-100-cts-branch-1.2,9_cts,0.68,0,-0.08,,,,
 grade-100-layout,final,0.572,0,0.101,0,0,4091197,66867
 grade-100-timing,signoff,0.637,0,0.063,,,,
+grade-100-signoff,signoff,0.637,0,0.063,0,0,4091197,66867
+release-5-85,signoff,1.907,0,0.055,0,0,4094288,66740
+release-5-100,signoff,0.637,0,0.063,0,0,4091197,66867
