@@ -411,7 +411,7 @@ y_p):
 1. The pass runs only if P > A^2 (A^2 exact, 32 bits).
 2. r = floor(sqrt(P)), 16 bits.
 3. q = floor(A * 2^16 / r), 17 bits. Since r >= A, q <= 2^16.
-4. g = 2^16 - q, the factor 1 - A / |y_p| in units of 2^-16.
+4. g = 2^16 - q, the factor 1 - A / \|y_p\| in units of 2^-16.
 5. s = (mu * g + 128) >> 8, the step times g, 18 bits.
 6. aI = sat17((s * yI_p + 2^15) >> 16), aQ likewise.
 

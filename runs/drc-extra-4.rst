@@ -1,5 +1,5 @@
 The kit's extra DRC rules on the 100 MHz grade's GDS
-===================================================
+====================================================
 
 The extra rules are the kit's maximal deck, which the sign-off runs beside
 its main and well rules when ``extra_rules`` is set, and leaves out of a

@@ -1,5 +1,5 @@
 The 100 MHz grade: trial at placement and the SRAM clock plan
-============================================================
+=============================================================
 
 The first runs of ``seabed_ofdm_100`` (specification, section Speed grade at
 100 MHz; design review, GR-1 and GR-2): the 1.2 RTL synthesized with the

@@ -1,5 +1,5 @@
 Release 1.3: the 100 MHz grade beside the 85 MHz block
-=====================================================
+======================================================
 
 Release 1.3 adds ``seabed_ofdm_100``, the 1.2 RTL on the released outline
 with the core clock at 10.0 ns (specification, section Speed grade at
