@@ -42,15 +42,16 @@ sign-off, the power fault of ``runs/faults-2.rst``, the clean checkout's
      - 0 markers
    * - extra rules (one core, flat)
      - from 01:15
-     - still running at 04:40 (3 h 25 min), no report yet
+     - still running at 06:13 (4 h 58 min), no report yet
 
 No verdict yet
 --------------
 
-At 04:40 the extra rules had run for 3 h 25 min on one core and written no
+At 06:13 the extra rules had run for 4 h 58 min on one core and written no
 report; the deck prints nothing until it ends. On the 1.2 GDS of the same
-die they took 5 h 5 min (``runs/drc-extra-3.rst``), so this run is not
-expected to end before about 06:20. The main, back-end and well reports
-hold no marker. What keeps the run from a verdict here is its length
-against the session: it started within half an hour of the session's
-start, once the grade's GDS existed.
+die they took 5 h 5 min with less beside them (``runs/drc-extra-3.rst``).
+The main, back-end and well reports hold no marker. What keeps this record
+from a verdict is the run's length against the session: it started within
+half an hour of the session's start, once the grade's GDS existed, and the
+session's work had to be handed in before it ended. The verdict of the
+extra rules on the grade's GDS stays open.
