@@ -194,8 +194,8 @@ def sample_words(samples):
 
 # CASE WRITER
 
-def write_case(case):
-    folder = CASES_DIR / case["name"]
+def write_case(case, cases_dir=CASES_DIR):
+    folder = cases_dir / case["name"]
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
@@ -339,16 +339,22 @@ def readme(results):
     return "\n".join(lines)
 
 
-def main():
-    CASES_DIR.mkdir(parents=True, exist_ok=True)
+def main(argv):
+    # With a folder argument the cases are written there instead of tests/cases, so that a
+    # check can compare them with the committed ones without touching the committed files.
+    if len(argv) > 2:
+        print("usage: gen_cases.py [folder]", file=sys.stderr)
+        return 2
+    cases_dir = Path(argv[1]) if len(argv) == 2 else CASES_DIR
+    cases_dir.mkdir(parents=True, exist_ok=True)
     results = []
     for case in CASES:
-        summary = write_case(case)
+        summary = write_case(case, cases_dir)
         results.append(summary)
         print(case["name"], summary["threshold"], summary["passes"])
-    (CASES_DIR / "README.rst").write_text(readme(results))
+    (cases_dir / "README.rst").write_text(readme(results))
     return 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(main(sys.argv))

@@ -43,7 +43,9 @@ rm -f build/ci/grade-100.log build/ci/grade-100.status
 grade_pid=$!
 
 step model python3 -m pytest -q model
-step cases bash -c "python3 model/gen_cases.py > /dev/null && git diff --exit-code --stat -- tests/cases"
+# The cases are written to a folder of their own and compared with the committed ones: writing
+# them over tests/cases would race the lock check that runs beside these steps.
+step cases bash -c "rm -rf build/ci/cases && python3 model/gen_cases.py build/ci/cases > /dev/null && diff -r build/ci/cases tests/cases"
 step flow make ci-flow
 step equivalence make equivalence
 step early make early
