@@ -41,17 +41,33 @@ sign-off, the power fault of ``runs/faults-2.rst``, the clean checkout's
      - 01:40 to 01:52
      - 0 markers
    * - extra rules (one core, flat)
-     - from 01:15
-     - still running at 06:13 (4 h 58 min), no report yet
+     - 01:15 to 06:13:26
+     - 0 markers (17,857 s); the sign-off printed no verdict
 
-No verdict yet
---------------
+The first run's end
+-------------------
 
-At 06:13 the extra rules had run for 4 h 58 min on one core and written no
-report; the deck prints nothing until it ends. On the 1.2 GDS of the same
-die they took 5 h 5 min with less beside them (``runs/drc-extra-3.rst``).
-The main, back-end and well reports hold no marker. What keeps this record
-from a verdict is the run's length against the session: it started within
-half an hour of the session's start, once the grade's GDS existed, and the
-session's work had to be handed in before it ended. The verdict of the
-extra rules on the grade's GDS stays open.
+The deck's own log ends with these lines (``drc/extra.log`` of the run;
+every one of its 292 rule lines reads 0 errors, and its report holds no
+item):
+
+.. code-block:: text
+
+   Rule LBE.f: 0 error(s)
+   Number of DRC errors for maximum rule set: 0
+   2026-12-22 06:13:26 +0000: Memory Usage (8112684K) : KLayout DRC run for maximum ruleSet completed in 17856.88 seconds
+
+The sign-off itself printed no verdict line: the session that had started
+it stopped at about the same minute, which ended the run before the
+sign-off had judged the reports. A deck's log is not the sign-off's
+verdict, so this run is recorded as 0 markers from the deck and no
+verdict.
+
+Second run
+----------
+
+``make GRADE=100 drc-extra`` was started again at 06:30:18 on 2026-12-22,
+in the first minutes of the next session, on the same build (the stage
+digests were unchanged, so the GDS was not written again). The first run's
+deck logs and reports were kept aside before the new run emptied its
+folder.
