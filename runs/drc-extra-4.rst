@@ -70,4 +70,33 @@ Second run
 in the first minutes of the next session, on the same build (the stage
 digests were unchanged, so the GDS was not written again). The first run's
 deck logs and reports were kept aside before the new run emptied its
-folder.
+folder. It was last seen running at 07:46, in its extra rules; the machine
+was then shut down, which ended the run and took the build folder under
+``/var/cache`` with it, the first run's kept logs included. The second run
+gave no figures.
+
+Third run
+---------
+
+On the machine that replaced it, with ``build`` a new link to an empty
+folder under ``/var/cache``, ``make GRADE=100 drc-extra`` was started at
+08:26:15 on 2026-12-22 at commit df9c70f. From the empty folder the flow
+rebuilt the grade from the RTL to the GDS in 1 min 25 s (GDS written at
+08:27:40). The flow's own reading of the final database is the one of the
+``grade-100-layout`` row of ``runs/runs.csv``: setup +0.572 ns at the slow
+corner, hold +0.101 ns at the fast corner, 66,867 cells with buffers, no
+limit violation outside the SRAM outputs. The sign-off started at 08:27:42.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (UTC)
+     - Result
+   * - database and routing shapes read, GDS copied with the SRAMs as black
+       boxes (``checked.gds``)
+     - 08:27:42 to 08:36:38
+     -
+   * - extra rules (one core, flat)
+     - from 08:36:38
+     - running
