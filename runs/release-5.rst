@@ -240,3 +240,14 @@ Seen on the way
   failed) with an empty ``HOME``, from 04:18 to 04:34, beside the grade's
   own checks on the clone and the extra DRC rules; the grade's function step
   took 215 s beside the others.
+* CI on the commit handed in first at this release failed after 936 s in
+  its ``function`` step: the ``lock`` check found six files of
+  ``tests/cases/siso4`` changed. The ``cases`` step, which runs beside it,
+  wrote ``model/gen_cases.py``'s output over ``tests/cases`` while the lock
+  check hashed them. Since commit a3b1d72 the step writes the regenerated
+  cases into ``build/ci/cases`` and compares them with ``diff -r``, leaving
+  the committed files untouched; on a copy with one altered file the step
+  failed (exit 1). CI on a fresh clone of a3b1d72 with an empty ``HOME``
+  passed, 10 steps and 0 failed, in 963 s (06:33 to 06:49 on 2026-12-22);
+  on a fresh clone of df9c70f, on the machine that replaced that one, it
+  passed in 565 s (08:28 to 08:37), 10 steps and 0 failed.
