@@ -97,6 +97,15 @@ limit violation outside the SRAM outputs. The sign-off started at 08:27:42.
        boxes (``checked.gds``)
      - 08:27:42 to 08:36:38
      -
+   * - well rules
+     - 08:36:38 to 08:42:51
+     - 0 markers
+   * - front-end rules
+     - 08:42:51 to 08:49:36
+     - 0 markers
+   * - back-end rules
+     - 08:49:36 to 08:55:57
+     - 0 markers
    * - extra rules (one core, flat)
      - from 08:36:38
      - running
