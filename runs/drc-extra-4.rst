@@ -107,5 +107,41 @@ limit violation outside the SRAM outputs. The sign-off started at 08:27:42.
      - 08:49:36 to 08:55:57
      - 0 markers
    * - extra rules (one core, flat)
-     - from 08:36:38
-     - running
+     - 08:36:38 to 11:08:33
+     - 0 markers (9,113 s)
+   * - sign-off verdict
+     - 11:08:40
+     - ``drc`` PASS, 9,656 s
+
+The extra rules took about half the first run's time, since no other run
+shared the machine with them this time. Every one of the 292 rule lines of
+the deck's log reads 0 errors, and none of the four reports (wells,
+front-end, back-end, extra) holds an item. The deck's log ends:
+
+.. code-block:: text
+
+   Rule LBE.f: 0 error(s)
+   Number of DRC errors for maximum rule set: 0
+   2026-12-22 11:08:33 +0000: Memory Usage (8298768K) : KLayout DRC run for maximum ruleSet completed in 9112.77 seconds
+
+The sign-off printed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9656 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_2048x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL seabed_ofdm_100 (not signed off): 1 passed; not run: lock, design, ...
+
+``PARTIAL`` is the verdict of a run restricted to ``--only drc``: the
+other checks were not asked for here, and the grade's whole and release
+runs (``runs/release-5.rst``) are its sign-off. The SRAMs are checked as
+black boxes, as in every DRC run of the project, and metal density is not
+checked, since no metal fill is drawn.
+
+Result
+------
+
+The kit's extra DRC rules pass on the 100 MHz grade's GDS: ``drc`` PASS
+with 0 markers, in the third run, on the grade rebuilt from the RTL at
+commit df9c70f.
