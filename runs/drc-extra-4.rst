@@ -6,10 +6,17 @@ its main and well rules when ``extra_rules`` is set, and leaves out of a
 release of over 10,000 cells (``runs/drc-extra-3.rst`` has the 1.2 run and
 where the time goes).
 
-The GDS is the grade's routed layout at commit 00f4790, the one that the
-grade's whole sign-off judged. Its content equals the clean checkout's GDS
-by a name-blind signature, the names of the subcells that the two SRAM
-layouts share aside (``runs/release-5.rst``).
+The first two runs checked the grade's routed layout at commit 00f4790,
+the one that the grade's whole sign-off judged. Its content equals the
+clean checkout's GDS by a name-blind signature, the names of the subcells
+that the two SRAM layouts share aside (``runs/release-5.rst``). The third
+run, the one with a verdict, checked the grade rebuilt from the RTL at
+commit df9c70f on another machine. Between the two commits the RTL,
+constraints, flow scripts and layout recipes did not change (the Makefile's
+changes are in its check, sign-off and picture targets, and the design
+file's in the SDC that the sign-off reads), and the flow's timing, area and cell figures of
+the two builds are the same, but their GDS files were not compared, since
+the first build was lost with its machine.
 
 Run
 ---
