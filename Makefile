@@ -46,6 +46,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk scripts/scan_flush.mk scripts/gating_ratio.mk scripts/power_shares.mk scripts/mutant_proofs.mk tests/pairing/pairing.mk \
   tests/mutants/bench_pairing.mk
+include tests/trace/trace.mk
 
 export DESIGN PLATFORM_DIR
 export BUILD_DIR := $(BUILD)
