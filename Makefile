@@ -52,7 +52,7 @@ export DESIGN PLATFORM_DIR
 export BUILD_DIR := $(BUILD)
 export ROUTER_THREADS := 8
 
-.PHONY: all synth floorplan place route gds views signoff signoff-timing signoff-function grade-function test cases macro-paths report picture picture-routed ci-flow reset-tree \
+.PHONY: all synth floorplan place route gds views signoff signoff-timing signoff-function function-release grade-function test cases macro-paths report picture picture-routed ci-flow reset-tree \
         equivalence early check-floorplan check-floorplan-fails check-views check-views-fails drc-extra copy-picture clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/reports/%.sum $(BUILD)/views/%.sum
@@ -465,6 +465,17 @@ FUNCTION_JOBS ?= 8
 signoff-function:
 	signoff run signoff/$(CONFIG).toml -j $(FUNCTION_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_DIR)/function
+
+# Mutants and coverage as a release counts them, from the design's bench alone. The sign-off refuses
+# --only beside --release, so both checks run on a copy of the configuration without the extra
+# benches, and the copy must have lost exactly the two that the configuration holds.
+function-release:
+	@mkdir -p $(SIGNOFF_DIR)/function_release
+	awk '/^\[\[extra_bench\]\]/ { skip = 1; dropped++ } skip && /^$$/ { skip = 0 } !skip { print } \
+	  END { if (dropped != 2) { print "expected two extra benches, found " dropped > "/dev/stderr"; exit 1 } }' \
+	  signoff/$(CONFIG).toml > $(SIGNOFF_DIR)/function_release/$(CONFIG).toml
+	signoff run $(SIGNOFF_DIR)/function_release/$(CONFIG).toml -j $(FUNCTION_JOBS) --only coverage,mutants \
+	  --out $(SIGNOFF_DIR)/function_release/run
 
 # A grade's lock, design file and bench at its own core period, as CI runs them.
 grade-function:
