@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 
-# Layout settings of the 100 MHz grade (see SPEED GRADES below).
-GRADE_100_SETTINGS := MACRO_CLOCK=branch MACRO_LATENCY=-1.0
+# SRAM clock plan of both grades (see SPEED GRADES below).
+SRAM_CLOCK_SETTINGS := MACRO_CLOCK=branch MACRO_LATENCY=-1.0
 DESIGN := seabed_ofdm
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 RTL ?= $(sort $(wildcard rtl/*.v))
@@ -10,15 +10,16 @@ RTL ?= $(sort $(wildcard rtl/*.v))
 # GRADE picks the configuration: empty for the released 85 MHz block, 100 for the 100 MHz grade
 # (specification, section Speed grade at 100 MHz). Both build the same RTL, each with its own
 # constraints, sign-off configuration, build folder and layout settings. GRADE_SETTINGS are handed
-# to the layout stages and counted in their digests; the released block has none, so its stages
-# run as before.
+# to the layout stages and counted in their digests. From release 1.4 both grades clock their SRAMs
+# from a branch above the unit gate with about 1.0 ns of lead; release 1.2 built the 85 MHz block
+# with the SRAMs on their unit gate and 0.5 ns.
 GRADE ?=
 ifeq ($(GRADE),)
   CORE_PERIOD := 11.764
-  GRADE_SETTINGS :=
+  GRADE_SETTINGS := $(SRAM_CLOCK_SETTINGS)
 else ifeq ($(GRADE),100)
   CORE_PERIOD := 10.0
-  GRADE_SETTINGS := $(GRADE_100_SETTINGS)
+  GRADE_SETTINGS := $(SRAM_CLOCK_SETTINGS)
 else
   $(error GRADE is empty for the 85 MHz block or 100 for the 100 MHz grade, not $(GRADE))
 endif

@@ -31,7 +31,7 @@ foreach inst [[block] getInsts] {
 }
 
 # SRAM CLOCK BRANCHES
-# A grade's setting, MACRO_CLOCK = branch (the 85 MHz block keeps its SRAMs on their unit gate).
+# A grade's setting, MACRO_CLOCK = branch, which both grades take (unit keeps the SRAMs on their gate).
 # Each unit gate that clocks SRAMs gets a twin of the same cell, on the same clock, enable and test
 # enable, whose output clocks only the SRAMs. The SRAMs then hang one gate below the chain's tree,
 # beside their unit's gate, instead of at the ends of the unit's subtree. The twin stands just
