@@ -14,7 +14,9 @@ which release 1.2 fixes in its RTL. The changed sections of release 1.2 had
 a reading of their own (R5), again with the requirements and those sections
 only, and the specification was fixed before the RTL. The 100 MHz grade's
 plan had a reading of its own (GR), against the requirements and the routed
-1.2 figures. The pairing runs are
+1.2 figures. The area recovery of release 1.4 had one too (AR), against the
+requirements, the released RTL and figures and both sign-off configurations.
+The pairing runs are
 named by their ``+run`` value (``make pairing``, ``tests/pairing``). Each row gives the failing
 case, its severity, the fix now in the specification, and the bench run or
 layout run that covers it. Bench runs are named by their ``+test`` value;
@@ -440,3 +442,55 @@ the ``wake_*`` runs belong to the second bench top, ``seabed_ofdm_wake_tb``.
        reason is restated for 2.35 times.
      - the grade's crossings and exceptions checks and its reset-tree check
        at 10.0 ns (run record ``release-5``)
+   * - AR-1
+     - A register that only copies another may end a long route: the pass
+       controller's copy of alpha ends the 1 to 2.5 mm transfer from the
+       correction unit, and without it that wire lands in the lanes' product
+       stage.
+     - major
+     - Only copies inside one unit's region may go. Port registers,
+       read-capture strips, clock-gate enable registers and both ends of a
+       transfer between regions stay.
+     - placed and routed timing of both grades before and after the lane
+       rewrite, with the pass controller's alpha copy kept (run record
+       ``area-2``)
+   * - AR-2
+     - The mutant bar has no margin under a locked bench: 1.3 catches
+       exactly 26 of 30, and rewritten expressions are drawn again.
+     - major
+     - Mutants run at the release bars on each unit rewrite before it is
+       laid out. Equivalent survivors are proven; a survivor that the bench
+       misses is written up with the missing case and listed as open, and
+       the RTL is not changed to remove it.
+     - ``make function-release`` and ``make mutant-proofs`` on the lane
+       rewrite (run record ``area-2``)
+   * - AR-3
+     - Two planted faults expect messages that name 1.3's flop counts, and a
+       coverage exclusion matches the correction unit's saturation lines.
+     - moderate
+     - The fault messages are derived again from the new build and each
+       fault is seen failing; an exclusion whose code is gone is removed,
+       and none is added.
+     - the faults and coverage checks of both grades at ``--release``, and
+       the diff of both configurations (run record ``area-2``)
+   * - AR-4
+     - Hold cells at the SRAM inputs follow the SRAM clock lead, not the
+       branch: a branch at 85 MHz with the released 0.5 ns lead saves
+       nothing.
+     - moderate
+     - The 85 MHz block may take about 1.0 ns of lead if read-data hold and
+       SRAM input setup keep their margins at both corners, and its
+       specified lead then changes with that reason.
+     - ``make macro-paths`` at both corners for the 85 MHz layout with each
+       plan, with the hold cells at SRAM inputs counted (run record
+       ``area-2``)
+   * - AR-5
+     - The pass length rests on the correction unit too: a recurrence of
+       one more cycle per digit changes the counters read over AXI4-Lite
+       and the last pass applied before an early strobe.
+     - major
+     - The whole pass timeline stays cycle for cycle: correction, go, sweep
+       and merge.
+     - ``make trace-compare``, every port at every clock edge of the twelve
+       bench runs and the 29 pairing runs, 1.3 RTL against the new RTL (run
+       record ``area-2``)
