@@ -53,7 +53,7 @@ export DESIGN PLATFORM_DIR
 export BUILD_DIR := $(BUILD)
 export ROUTER_THREADS := 8
 
-.PHONY: all synth floorplan place route gds views signoff signoff-timing signoff-function function-release grade-function test cases macro-paths report picture picture-routed ci-flow reset-tree \
+.PHONY: all synth floorplan place route gds views signoff signoff-timing signoff-function function-release grade-function test cases macro-paths path-classes report picture picture-routed ci-flow reset-tree \
         equivalence early check-floorplan check-floorplan-fails check-views check-views-fails drc-extra copy-picture clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/reports/%.sum $(BUILD)/views/%.sum
@@ -355,6 +355,14 @@ macro-paths: $(VIEWS)/$(DESIGN)_min.spef $(VIEWS)/$(DESIGN)_max.spef
 	      openroad -threads $(THREADS) -no_splash -exit scripts/macro_paths.tcl 2>&1 \
 	      | grep -v "^\[INFO\|^\[WARNING" | sed "s/^/$$cell $$rc  /" || status=1; \
 	  done; exit $$status; } | tee $(BUILD)/reports/macro_paths.txt
+
+# PATH CLASSES
+# Worst setup slack of each class of register path (alpha transfer, lane stages, peak merge,
+# correction unit, SRAM read) on the routed layout, slow corner with the flow's extraction.
+path-classes: $(BUILD)/final.def
+	@set -o pipefail; CORNER=slow_1p08V_125C MACRO_CORNER=slow_1p08V_125C DEF=$(BUILD)/final.def SDC=$(SDC_FUNC) \
+	  SPEF=$(BUILD)/$(DESIGN).spef openroad -threads $(THREADS) -no_splash -exit scripts/path_classes.tcl 2>&1 \
+	  | grep -v "^\[INFO\|^\[WARNING" | tee $(BUILD)/reports/path_classes.txt
 
 # RESET TREES
 # Buffers, depth, insertion delay, recovery and removal of both synchronized resets, and the
