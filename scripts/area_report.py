@@ -38,19 +38,19 @@ STAGES = [
 
 # GROUP KINDS
 # A group takes the kind of the first pattern that matches its name.
+# Release 1.4 builds the kernel products into the rounding sum and the squares into the power
+# sum, so each pair is one kind.
 LANE_KINDS = [
-    ("kernel products", ["product_ii", "product_qq", "product_iq", "product_qi"]),
-    ("rounding", ["round_*"]),
+    ("kernel products and rounding", ["product_ii", "product_qq", "product_iq", "product_qi", "round_*"]),
     ("subtract and saturate", ["y_sample"]),
-    ("squares", ["low_i", "low_q", "high_i", "high_q"]),
-    ("power sum", ["p_power"]),
+    ("squares and power sum", ["low_i", "low_q", "high_i", "high_q", "p_power"]),
     ("peak search", ["peak_*", "done"]),
     ("sequence control", ["cycle", "running", "read_word", "write_word", "quarter", "read_pipe",
                           "first_pending", "next_index", "gate_enable", "wake_delayed"]),
     ("sample and pipeline registers", ["x_*", "y_*", "s_*", "p_*", "high_half", "high_pending",
-                                       "pair_*", "kernel_value", "kernel_valid", "product_valid",
+                                       "pair_*", "kernel_value", "kernel_held", "kernel_valid", "product_valid",
                                        "*_index", "*_valid"]),
-    ("clock gate", ["u_gate"]),
+    ("clock gates", ["u_gate", "clockgate$_*"]),
 ]
 CORRECTION_KINDS = [
     ("root and divide recurrence", ["u_srt.*", "divisor"]),
@@ -63,9 +63,11 @@ CORRECTION_KINDS = [
     ("round, saturate and result", ["alpha_i", "alpha_q", "run"]),
     ("sequence control", ["busy", "count", "root_phase", "divide_load", "divide_phase",
                           "step_phase", "peak_phase", "done"]),
+    ("clock gates", ["clockgate$_*"]),
 ]
 ANALYSED = [("tr_lane", LANE_KINDS), ("correction_unit", CORRECTION_KINDS)]
 ENABLE_KIND = "enable multiplexers"
+GATE_ENABLE_KIND = "clock-gate enables"
 OTHER_KIND = "other"
 
 # Cells in no cone of their own unit's registers are named by what they feed, nearest first.
@@ -539,6 +541,7 @@ def analyse_unit(netlist, library, unit, kinds):
             entry["flops"] += 1
         elif cell.kind == "gate":
             group = cell.name[len(prefix):].rpartition(".")[0] or cell.name[len(prefix):]
+            group = re.sub(r"^clockgate\$_\d+$", "clockgate$_*", group)
             entry = row(group, kind_of(group, kinds))
         elif cell.name in best:
             group = best[cell.name][1]
@@ -546,7 +549,8 @@ def analyse_unit(netlist, library, unit, kinds):
             if candidates[cell.name] > 1 and cell.kind != "buffer":
                 entry["shared"] += 1
         else:
-            entry = row("(" + nearest_sink(netlist, cell) + ")", OTHER_KIND)
+            sink = nearest_sink(netlist, cell)
+            entry = row("(" + sink + ")", GATE_ENABLE_KIND if sink == "to clock gate pins" else OTHER_KIND)
         if cell.kind == "buffer":
             entry["buffers"] += 1
             continue
@@ -890,7 +894,7 @@ def group_tables(netlist, library, units, module, kinds, label):
                 raise ReportError(f"{instance}: groups hold {counted} {field}, the unit {units[instance][field]}")
         results[instance] = rows
     groups = sorted({group for rows in results.values() for group in rows})
-    kind_order = [kind for kind, _ in kinds] + [ENABLE_KIND, OTHER_KIND]
+    kind_order = [kind for kind, _ in kinds] + [ENABLE_KIND, GATE_ENABLE_KIND, OTHER_KIND]
     all_cells = sum(units[instance]["cells"] for instance in instances)
 
     def value(instance, group, field):
