@@ -998,9 +998,10 @@ def origin_table(layout, label):
     for key in origins:
         if key[0] in APART:
             table.add(key[0] + " (apart)", key[1], origins[key][0], "", origins[key][1], "")
-    macros = sum(origins[key][0] for key in origins if key[0] in ("SRAM macros", "antenna cells", "tap cells"))
+    macros = sum(origins[key][0] for key in origins if key[0] == "SRAM macros")
+    diodes_taps = sum(origins[key][0] for key in origins if key[0] in ("antenna cells", "tap cells"))
     fill = sum(origins[key][0] for key in origins if key[0] == "fill cells")
-    return table, placed_cells, placed_area, macros, fill
+    return table, placed_cells, placed_area, macros, diodes_taps, fill
 
 
 def location_table(layout, label):
@@ -1073,20 +1074,21 @@ def report_build(build, platform):
 
     layout = Layout(build, library, netlist)
     tables.append(stage_table(layout, label))
-    table, placed_cells, placed_area, macros, fill = origin_table(layout, label)
+    table, placed_cells, placed_area, macros, diodes_taps, fill = origin_table(layout, label)
     tables += [table, location_table(layout, label), hold_table(layout, label)]
 
     # CROSS-CHECKS
     flow_cells, flow_fill = flow_cell_count(build)
     table = Table(f"Cross-checks, {label}", ["Figure", "Flow report", "This count"])
-    table.add("cells other than fill (with SRAMs, antenna and tap cells), reports/final.txt", flow_cells, placed_cells + macros)
+    table.add("cells other than fill (with SRAMs, antenna and tap cells), reports/final.txt", flow_cells, placed_cells + macros + diodes_taps)
     table.add("fill cells, reports/final.txt", flow_fill, fill)
     table.add("logic cells, synth/units.txt", total["cells"], total["cells"])
     tables.append(table)
-    if flow_cells != placed_cells + macros or flow_fill != fill:
+    if flow_cells != placed_cells + macros + diodes_taps or flow_fill != fill:
         raise ReportError(f"{label}: final.def counts differ from reports/final.txt")
-    notes.append(f"In final.def {placed_cells:,} placed standard cells and {macros} SRAM macros make the flow's "
-                 f"{flow_cells:,} cells; the standard cells take {placed_area:,.0f} um2 without fill.")
+    notes.append(f"In final.def {placed_cells:,} placed standard cells, {macros} SRAM macros and {diodes_taps} antenna "
+                 f"or tap cells make the flow's {flow_cells:,} cells; the standard cells take {placed_area:,.0f} um2 "
+                 "without fill.")
     return label, tables, notes
 
 
