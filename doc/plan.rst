@@ -768,9 +768,10 @@ Clock, power and test structure
   their unit gate (section Speed grade at 100 MHz), which gains setup on the
   read path and hold on the write path. Up to release 1.3 the 85 MHz block
   clocked its SRAMs from the unit gate with about 0.5 ns of lead, which left
-  317 hold cells at the SRAM inputs. The branch removes them at 85 MHz too,
-  while read-data hold keeps 2.7 ns or more at the fast corner and the SRAM
-  inputs' setup 7.3 ns or more at the slow one (run record ``area-2``).
+  317 hold cells at the SRAM inputs. The branch leaves 3 there at 85 MHz,
+  while read-data hold keeps 2.1 ns or more at the fast corner (2.3 ns with
+  the unit gate) and the SRAM inputs' setup 7.3 ns or more at the slow one
+  (7.8 ns), as run record ``area-2`` gives.
 * Clock gates form three levels: one per chain at the root of its tree,
   one per unit and per lane, and register-bank gates inferred by synthesis.
   Each lane's run enable is registered next to its gate one cycle ahead. At
