@@ -59,49 +59,77 @@ Every SRAM, clock gate and synchronizer stands behind a wrapper:
 ``sync_cell`` and ``reset_sync``.
 
 Size. The requirement's 31,000 cells was an estimate built on lanes of
-about 4,200 cells. The lanes measure 6,800 to 6,900 (the multiplier, the
-power and peak search and their pipeline registers), so the design measures
-52,595 logic cells at ``LANES`` = 2 (synthesis at the frozen outline, the
-idle-state RTL, ``make synth``). ``LANES`` stays 2, because the full load of
-MIMO with 16 passes needs the 4,200-cycle pass. Counts by unit, both chains
-together, buffers and ties aside:
+about 4,200 cells. Up to release 1.3 the lanes measured 6,800 to 6,900 (the
+multiplier, the power and peak search and their pipeline registers) and the
+block 52,928 logic cells at 85 MHz. Release 1.4 recovers area with the
+function unchanged at every port (run records ``area-1`` and ``area-2``):
+synthesis turns register enables into clock gates, and each lane builds its
+kernel products into one sum, its power from ``s_sample`` and its SRAM
+write data from the sample pipeline. ``LANES`` stays 2, because the full
+load of MIMO with 16 passes needs the 4,200-cycle pass. Counts by unit at
+85 MHz, both chains together, buffers and ties aside (``make synth``):
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells
-     - Flops
+     - Cells, 1.2
+     - Cells, 1.4
+     - Flops, 1.2
+     - Flops, 1.4
    * - ``tr_lane``, four
-     - 27,426
+     - 27,377
+     - 16,650
      - 2,864
+     - 1,880
    * - ``correction_unit``, two
-     - 6,835
+     - 6,851
+     - 5,988
+     - 706
      - 706
    * - ``symbol_buffer``, two
-     - 5,628
+     - 5,632
+     - 3,905
+     - 1,690
      - 1,690
    * - ``pilot_inserter``, two
-     - 3,926
-     - 721
+     - 3,789
+     - 3,211
+     - 730
+     - 730
    * - ``kernel_store``, two
-     - 2,908
+     - 2,887
+     - 2,114
+     - 942
      - 942
    * - ``pass_controller``, two
-     - 2,475
+     - 2,471
+     - 1,838
      - 638
+     - 638
+   * - ``tag_queue``, two
+     - 295
+     - 192
+     - 76
+     - 76
    * - ``config_sync``, ``core_regs``, ``config_regs``, ``axi_lite_slave``
-     - 2,501
-     - 725
+     - 2,514
+     - 2,245
+     - 728
+     - 728
    * - chain gate control, top, gates and synchronizers
-     - 896
+     - 1,112
+     - 1,086
+     - 13
      - 13
    * - total
-     - 52,595
-     - 8,299
+     - 52,928
+     - 37,229
+     - 8,387
+     - 7,403
 
-Synthesis adds 4,709 buffers, and the tree and repairs add the rest of the
-66,000 placed cells.
+Synthesis adds 2,871 buffers (4,728 in 1.2), and the tree and repairs
+bring the placed standard cells to 50,586 (66,740).
 
 Number formats and rounding
 ---------------------------
@@ -1077,3 +1105,8 @@ flops and the 3.02 mm2 of macros at 52 % (section Floorplan), and
 * Release 1.3 adds the 100 MHz grade (section Speed grade at 100 MHz) on the
   1.2 RTL and floorplan, with the 85 MHz block unchanged (run records
   ``grade-100-place``, ``grade-100-macro-paths`` and ``release-5``).
+* Release 1.4 recovers area at both grades with every port unchanged cycle
+  for cycle against 1.3: clock gates from synthesis, the lane rewrite and
+  the SRAM clock branch at 85 MHz too (section Size, run records
+  ``area-1`` and ``area-2``). Outline, macros, pins, grid, reset trees,
+  constraints and the pass timeline stay as released.
