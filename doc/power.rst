@@ -1,11 +1,13 @@
 Seabed-OFDM power note
 ======================
 
-Release 1.2 of Seabed-OFDM draws 40.0 mW in its standard cells at full load
+Release 1.4 of Seabed-OFDM draws 26.0 mW in its standard cells at full load
 (MIMO, 16 passes a symbol) and 23.5 mW more in its eight SRAMs, at the
-typical corner (1.20 V, 25 C) and 85 MHz. With no symbols it draws 0.32 mW,
-0.8 % of full load, and SISO with four passes draws 24.8 %. The requirement
-allows 15 % and 40 %, standard cells only.
+typical corner (1.20 V, 25 C) and 85 MHz, and 30.4 mW and 27.6 mW at
+100 MHz. With no symbols it draws 0.33 mW, 1.3 % of full load (1.2 % at
+100 MHz), and SISO with four passes draws 23.5 % (23.7 %). The requirement
+allows 15 % and 40 %, standard cells only. Releases 1.2 and 1.3 drew 40.0
+and 46.6 mW at full load.
 
 How it is measured
 ------------------
@@ -38,6 +40,86 @@ typical SRAM model and is given apart.
 
 Results
 -------
+
+Release 1.4, from ``make signoff`` and ``make GRADE=100 signoff`` on the
+final routed netlists (run record ``area-2``), 100 % of the cells' pins
+annotated in each run. At 85 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock tree mW
+     - Sequential mW
+     - Combinational mW
+     - Cells mW
+     - Share of full load
+     - SRAMs mW
+   * - idle
+     - 0.250
+     - 0.076
+     - 0.005
+     - 0.331
+     - 1.3 %
+     - 0.010
+   * - SISO, four passes
+     - 2.74
+     - 2.64
+     - 0.73
+     - 6.11
+     - 23.5 %
+     - 1.48
+   * - full load
+     - 9.11
+     - 12.00
+     - 4.86
+     - 25.97
+     - 100 %
+     - 23.50
+
+At 100 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock tree mW
+     - Sequential mW
+     - Combinational mW
+     - Cells mW
+     - Share of full load
+     - SRAMs mW
+   * - idle
+     - 0.264
+     - 0.085
+     - 0.005
+     - 0.354
+     - 1.2 %
+     - 0.010
+   * - SISO, four passes
+     - 3.27
+     - 3.12
+     - 0.81
+     - 7.20
+     - 23.7 %
+     - 1.74
+   * - full load
+     - 10.60
+     - 14.20
+     - 5.55
+     - 30.35
+     - 100 %
+     - 27.60
+
+Against 1.2 the sequential power at full load falls from 23.0 to 12.0 mW,
+since the clock gates that synthesis now infers hold still the registers of
+every stage that no sample reaches, and 984 fewer flops switch. The clock
+tree stays near 9 mW with 2.3 times as many buffers behind the new gates.
+The idle share rises from 0.8 to 1.3 % because full load falls much more
+than the idle power.
+
+Release 1.2 and the 1.3 grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run ``release-3`` (``runs/release-3.rst``), release 1.2, 100 % of the
 cells' pins annotated in each run:
@@ -74,10 +156,7 @@ cells' pins annotated in each run:
      - 100 %
      - 23.50
 
-The 100 MHz grade
-~~~~~~~~~~~~~~~~~
-
-The same runs on the 100 MHz grade's final routed netlist, with the bench at
+The same runs on the 1.3 grade's final routed netlist, with the bench at
 10.0 ns (``make GRADE=100 power-shares``, from ``make GRADE=100 signoff`` on
 commit 0fccf28, run ``grade-100-signoff`` in ``runs/release-5.rst``), 100 %
 of the cells' pins annotated in each run:
