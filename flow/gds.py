@@ -67,12 +67,16 @@ masters = {instance.cell.name for instance in top.each_inst() if not instance.ce
 missing = sorted(name for name in masters if library.cell(name) is None)
 if missing:
     sys.exit(f"no layout for {len(missing)} masters, such as {missing[0]}")
-for name in masters:
+# Masters are copied in name order and the file carries no time stamps, so that the same DEF always
+# gives the same bytes.
+for name in sorted(masters):
     cell = layout.cell(name)
     cell.clear()
     cell.copy_tree(library.cell(name))
 
-layout.write(gds_path)
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_path, options)
 
 placed = sum(1 for instance in top.each_inst() if not instance.cell.name.startswith("VIA_"))
 print(f"top cell            {top.name}")
