@@ -435,8 +435,22 @@ alone::
     -says = "FAIL  0 of 8387 flops behind a clock gate"
     +says = "FAIL  0 of 7403 flops behind a clock gate"
 
-Not run yet: the release runs on a clean checkout, and the kit's extra DRC
-rules on both new GDS files.
+GDS written twice
+-----------------
+
+``flow/gds.py`` copied the SRAM and cell masters from a Python set, so two
+merges of one DEF named the subcells that both SRAM layouts share in a
+different order, and KLayout stamped each file with its time. The whole
+runs above judged GDS files written that way: the clean checkout's 85 MHz
+and 100 MHz GDS differ from the working tree's (SHA-256 47be4079 against
+9d0a1723, and 24bd8fbc against 67cf5d45) while their netlists, DEF, SPEF
+and LEF are equal. The script now copies the masters in name order and
+writes no time stamps (commit after this record's first form), and two
+merges of the 85 MHz final DEF gave byte-equal files (34 s each).
+
+Not run yet: the release runs on a clean checkout of the release commit,
+with GDS from the corrected merge, and the kit's extra DRC rules on both
+new GDS files.
 
 Outline at 52 %
 ---------------
