@@ -445,7 +445,7 @@ runs above judged GDS files written that way: the clean checkout's 85 MHz
 and 100 MHz GDS differ from the working tree's (SHA-256 47be4079 against
 9d0a1723, and 24bd8fbc against 67cf5d45) while their netlists, DEF, SPEF
 and LEF are equal. The script now copies the masters in name order and
-writes no time stamps (commit after this record's first form), and two
+writes no time stamps (commit 860e628), and two
 merges of the 85 MHz final DEF gave byte-equal files (34 s each).
 
 Not run yet: the release runs on a clean checkout of the release commit,
