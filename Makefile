@@ -218,8 +218,8 @@ check-views-fails: $(VIEW_FILES)
 	rm -rf $(BUILD)/views_damaged && mkdir -p $(BUILD)/views_damaged
 	for file in $(filter-out %.gds %_shift.sdc,$(VIEW_FILES)) $(VIEWS)/$(DESIGN)_func_undriven.sdc; do \
 	  ln -s $$(realpath $$file) $(BUILD)/views_damaged/; done
-	sed "/^  PIN symbol_strobe$$/,/^  END symbol_strobe$$/s/LAYER Metal2 ;/LAYER Metal4 ;/" $(VIEWS)/$(DESIGN).lef \
-	  > $(BUILD)/views_damaged/$(DESIGN).lef.new && mv -f $(BUILD)/views_damaged/$(DESIGN).lef.new $(BUILD)/views_damaged/$(DESIGN).lef
+	rm $(BUILD)/views_damaged/$(DESIGN).lef && cp $(VIEWS)/$(DESIGN).lef $(BUILD)/views_damaged/$(DESIGN).lef
+	sh tests/faults/lef_pin_layer.sh $(BUILD)/views_damaged/$(DESIGN).lef
 	sed '/pin("carrier0_last")/,/direction/s/direction : output/direction : input/' $(VIEWS)/$(DESIGN)_slow.lib \
 	  > $(BUILD)/views_damaged/$(DESIGN)_slow.lib.new && mv -f $(BUILD)/views_damaged/$(DESIGN)_slow.lib.new $(BUILD)/views_damaged/$(DESIGN)_slow.lib
 	$(CHECK_VIEWS) $(BUILD)/views_damaged $(BUILD)/$(DESIGN).gds | grep "^FAIL\|^CHECK"; \

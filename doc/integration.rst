@@ -316,8 +316,9 @@ any failure, a missing view, or an item that cannot run. It checks that:
 
 The port budgets are checked for presence, not for their values. On the
 final database all 22 items pass. ``make check-views-fails`` runs the check
-on a copy of the views with ``symbol_strobe`` moved to Metal4 in the LEF,
-``carrier0_last`` made an input in the slow view and the shift SDC removed.
+on a copy of the views with ``symbol_strobe``'s pin shape moved to Metal5 in
+the LEF, ``carrier0_last`` made an input in the slow view and the shift SDC
+removed.
 The check then fails six items, each of the three damages among them, and
 exits 1.
 

@@ -249,7 +249,7 @@ release = true
 name = "lef_pin_layer"
 build = "sh tests/faults/lef_pin_layer.sh build/seabed_ofdm_100/views/seabed_ofdm.lef"
 command = "make GRADE=100 check-views"
-says = "symbol_strobe on Metal4"
+says = "symbol_strobe on Metal5"
 needs = ["build/seabed_ofdm_100/seabed_ofdm.gds", "build/seabed_ofdm_100/views/seabed_ofdm.v", "build/seabed_ofdm_100/views/seabed_ofdm_pg.v",
          "build/seabed_ofdm_100/views/seabed_ofdm_min.spef", "build/seabed_ofdm_100/views/seabed_ofdm_typ.spef",
          "build/seabed_ofdm_100/views/seabed_ofdm_max.spef", "build/seabed_ofdm_100/views/seabed_ofdm_slow.lib",
