@@ -75,10 +75,11 @@ The 100 MHz grade
 -----------------
 
 Release 1.3 adds ``seabed_ofdm_100``, the same block with ``core_clk`` at
-100 MHz (specification, section Speed grade at 100 MHz). Its pins, layers,
-outline, macro placement, power grid, register map and behaviour are the
-85 MHz block's; ``fabric_clk`` stays at 42.5 MHz. What the chip sees
-differently:
+100 MHz (specification, section Speed grade at 100 MHz). Its ports, pin
+edges and layers, outline, macro placement, power grid, register map and
+behaviour are the 85 MHz block's, while the pin positions along each edge
+come from its own synthesis (section Release 1.4 and what changed for the
+chip); ``fabric_clk`` stays at 42.5 MHz. What the chip sees differently:
 
 * The core-clock port budgets are 4.0 ns (cell, carrier, IFFT and the scan
   ports), 5.5 ns (guard interval) and 5.0 ns (strobe), counted from the mean
@@ -93,6 +94,33 @@ differently:
   ``build/seabed_ofdm_100/views/``, under the same file names as the 85 MHz
   block's, whose top cell is also ``seabed_ofdm``. A chip takes one of the
   two.
+
+Release 1.4 and what changed for the chip
+-----------------------------------------
+
+Release 1.4 is the same function in fewer cells at both grades: every port
+behaves as in 1.3 at every clock edge of the design's bench and pairing
+runs (run record ``area-2``), the register map is unchanged and ID still
+reads 0x5EB00102. The ports, the edge of each port group, the pin layers by
+edge, the outline, the macro placement and the supply straps are as
+released. What the chip sees differently:
+
+* Pin positions. The pin placer spreads each port group along its stretch
+  of edge from the netlist it is given, so the positions inside each
+  stretch follow the new synthesis: against release 1.2, 377 of the 85 MHz
+  block's 401 signal pins moved along their edge (by 15 um at the median
+  and 131 um at most), and 51 of the north and south pins changed between
+  Metal2 and Metal4; against release 1.3, 383 of the grade's pins moved (at
+  most 134 um) and 52 changed layer. A chip routed to an earlier abstract
+  must be connected again from the 1.4 LEF (run record ``release-6``).
+* The 85 MHz block now clocks each SRAM about 1.0 ns ahead of its
+  read-capture registers at the slow corner, as the 100 MHz grade does;
+  inside the block only.
+* The final netlist holds 50,587 cells and the eight SRAMs at 85 MHz
+  (50,425 at 100 MHz), against 66,251 in 1.2, and full-load power from the
+  bench's activity is 26.0 mW (30.4 mW at 100 MHz) against 40.0 mW
+  (``doc/power.rst``). The Liberty views give the new clock-to-output
+  delays and pin loads.
 
 Clocks and resets
 -----------------
@@ -136,8 +164,9 @@ checks them against each other and against the GDS. It depends on
 is written to ``build/seabed_ofdm/views/``. From a routed database the whole
 set takes under a minute, most of it in the GDS merge.
 
-The next functional ECO starts from the 1.2 database that ``make gds``
-builds. Its RTL and bench changes go into ``eco/`` as ``rtl.patch`` and
+A functional ECO starts from the database that ``make gds`` builds. The
+ECO targets were last run on the 1.2 database (run record ``eco1``) and
+have not been run on 1.4. Its RTL and bench changes go into ``eco/`` as ``rtl.patch`` and
 ``tb.patch`` (new bench files under ``eco/tb/``), its sign-off configuration
 into ``signoff/seabed_ofdm_eco.toml`` with the locked limits, a [frozen]
 table on ``build/seabed_ofdm/final.def`` and its own goals, and ``make eco``
@@ -158,14 +187,14 @@ then builds it into ``build/seabed_ofdm_eco/``, with ``make eco-views`` and
    * - LEF abstract
      - ``seabed_ofdm.lef``
      - A block of 3951.36 um by 1988.28 um. The 401 signal pins lie on their
-       edges, 84 on Metal2, 256 on Metal3 and 61 on Metal4, with their
-       antenna areas. VDD and VSS are pins with USE POWER and USE GROUND, of
+       edges, 79 on Metal2, 256 on Metal3 and 66 on Metal4 at 85 MHz (75,
+       256 and 70 at 100 MHz), with their antenna areas. VDD and VSS are pins with USE POWER and USE GROUND, of
        52 TopMetal1 straps each. Obstructions cover the whole die on Metal1 to
        Metal5.
    * - Netlist
      - ``seabed_ofdm.v``
-     - The final flat netlist of 66,251 cells and the eight SRAMs, without
-       fill cells and without supplies.
+     - The final flat netlist of 50,587 cells and the eight SRAMs at 85 MHz
+       (50,425 at 100 MHz), without fill cells and without supplies.
    * - Power-aware netlist
      - ``seabed_ofdm_pg.v``
      - The same netlist with the ports VDD and VSS and every supply pin
@@ -173,8 +202,8 @@ then builds it into ``build/seabed_ofdm_eco/``, with ``make eco-views`` and
    * - SPEF
      - ``seabed_ofdm_min.spef``, ``seabed_ofdm_typ.spef``,
        ``seabed_ofdm_max.spef``
-     - Parasitics of all 66,982 signal nets at the minimum, typical and
-       maximum RC corner.
+     - Parasitics of all 51,317 signal nets at 85 MHz (51,155 at 100 MHz) at
+       the minimum, typical and maximum RC corner.
    * - Liberty
      - ``seabed_ofdm_slow.lib``, ``seabed_ofdm_typ.lib``,
        ``seabed_ofdm_fast.lib``

@@ -787,6 +787,11 @@ the die.
 * The north gap holds ``core_clk``, ``core_rst_n`` and ``symbol_strobe``.
   The south gap holds the fabric clock and reset, AXI4-Lite and scan pins.
   West and east pins enter the centre channel, chain 0 in its north half.
+  These stretches are the pin plan. The pin placer spreads each group along
+  its stretch from the netlist it is given, so the positions inside a
+  stretch, and Metal2 or Metal4 on the north and south edges, follow each
+  synthesis: the two grades differ there, and so do releases 1.2 and 1.4
+  (run record ``release-6``).
 
 Clock, power and test structure
 -------------------------------
@@ -947,7 +952,7 @@ Speed grade at 100 MHz
 
 The 100 MHz grade, ``seabed_ofdm_100``, is a second configuration of the
 same block: the 1.2 RTL unchanged, on the same outline, macro placement, pin
-placement, power grid, reset trees and floorplan, with its own constraints
+plan, power grid, reset trees and floorplan, with its own constraints
 (``constraints/seabed_ofdm_100``), clock plan, build folder
 (``build/seabed_ofdm_100``), sign-off configuration
 (``signoff/seabed_ofdm_100.toml``, design file
