@@ -44,3 +44,5 @@ release-5-85,signoff,1.907,0,0.055,0,0,4094288,66740
 release-5-100,signoff,0.637,0,0.063,0,0,4091197,66867
 area-2-85,signoff,2.297,0,0.067,0,0,3911903,50586
 area-2-100,signoff,0.599,0,0.077,0,0,3910833,50424
+release-6-85,signoff,2.297,0,0.067,0,0,3911903,50586
+release-6-100,signoff,0.599,0,0.077,0,0,3910833,50424
