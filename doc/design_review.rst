@@ -472,7 +472,8 @@ the ``wake_*`` runs belong to the second bench top, ``seabed_ofdm_wake_tb``.
        fault is seen failing; an exclusion whose code is gone is removed,
        and none is added.
      - the faults and coverage checks of both grades at ``--release``, and
-       the diff of both configurations (run record ``area-2``)
+       the diff of both configurations (run records ``area-2`` and
+       ``release-6``)
    * - AR-4
      - Hold cells at the SRAM inputs follow the SRAM clock lead, not the
        branch: a branch at 85 MHz with the released 0.5 ns lead saves
@@ -483,7 +484,8 @@ the ``wake_*`` runs belong to the second bench top, ``seabed_ofdm_wake_tb``.
        specified lead then changes with that reason.
      - ``make macro-paths`` at both corners for the 85 MHz layout with each
        plan, with the hold cells at SRAM inputs counted (run record
-       ``area-2``)
+       ``area-2``); every SRAM at both grades and corners (run record
+       ``macro-paths-1.4``)
    * - AR-5
      - The pass length rests on the correction unit too: a recurrence of
        one more cycle per digit changes the counters read over AXI4-Lite

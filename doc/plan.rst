@@ -1113,5 +1113,7 @@ flops and the 3.02 mm2 of macros at 52 % (section Floorplan), and
 * Release 1.4 recovers area at both grades with every port unchanged cycle
   for cycle against 1.3: clock gates from synthesis, the lane rewrite and
   the SRAM clock branch at 85 MHz too (section Size, run records
-  ``area-1`` and ``area-2``). Outline, macros, pins, grid, reset trees,
-  constraints and the pass timeline stay as released.
+  ``area-1`` and ``area-2``). Outline, macros, pin plan, grid, reset trees,
+  constraints and the pass timeline stay as released. Both grades are
+  signed off at the release bars from a clean checkout (run records
+  ``release-6``, ``macro-paths-1.4`` and ``drc-extra-5``).

@@ -4,8 +4,9 @@ Area recovery at both grades: clock gates, lanes and the SRAM clock branch
 Release 1.4 recovers the area that ``runs/area-1.rst`` located, in three
 steps, each judged at placement or global route before it went further: a
 synthesis setting, a rewrite of the lane, and the 85 MHz block's SRAM clock
-plan. The outline, macros, pins, grid, reset trees and both grades'
-constraints are those of release 1.3. Every figure below comes from builds
+plan. The outline, macros, pin plan, grid, reset trees and both grades'
+constraints are those of release 1.3; the pin positions inside each stretch
+of edge follow the new synthesis (``runs/release-6.rst``, section Pins). Every figure below comes from builds
 of this commit series on 2026-12-22 (``make route``, ``make GRADE=100
 route``), read with ``scripts/area_report.py``, ``make macro-paths``,
 ``make path-classes`` and ``make signoff-timing``; the whole sign-off runs
@@ -448,9 +449,9 @@ and LEF are equal. The script now copies the masters in name order and
 writes no time stamps (commit 860e628), and two
 merges of the 85 MHz final DEF gave byte-equal files (34 s each).
 
-Not run yet: the release runs on a clean checkout of the release commit,
-with GDS from the corrected merge, and the kit's extra DRC rules on both
-new GDS files.
+The release runs on a clean checkout, with GDS from the corrected merge,
+are in ``runs/release-6.rst``, and the kit's extra DRC rules on both GDS
+files in ``runs/drc-extra-5.rst``.
 
 Outline at 52 %
 ---------------
