@@ -43,7 +43,8 @@ Results
 
 Release 1.4, from ``make signoff`` and ``make GRADE=100 signoff`` on the
 final routed netlists (run record ``area-2``), 100 % of the cells' pins
-annotated in each run. At 85 MHz:
+annotated in each run. The clean checkout's runs of the release gave the
+same figures on byte-equal netlists (run record ``release-6``). At 85 MHz:
 
 .. list-table::
    :header-rows: 1
