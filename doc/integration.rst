@@ -19,6 +19,8 @@ Streams
   in the sticky ``carrier_break`` bit. Carriers come in natural frequency
   order with DC at position 4096, so the IFFT swaps the halves.
 * IFFT samples. Each symbol is 8,192 samples ending with ``ifft<N>_last``.
+  The IFFT holds at most two symbols, one taking carriers and one offering
+  samples.
   The IFFT must return every symbol that it is sent, in order, and nothing
   else, because the block pairs the halves of a MIMO symbol by the tags that
   its inserters give the symbols they send. It should be reset or emptied

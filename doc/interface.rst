@@ -257,7 +257,8 @@ Fabric domain (always served):
      - RW
      - 0
      - write [0] = 1 commits the pending set; read [0] commit in flight,
-       [1] core running
+       from the commit until the core has received the set, also while that
+       set then waits for the other chain's take; [1] core running
    * - 0x0010
      - PILOT
      - RW
@@ -292,10 +293,12 @@ Fabric domain (always served):
 
 A write to PILOT with pattern code 12 or 13, or boost above 4, and a write
 to CHAINS that enables chain 1 without chain 0, answer SLVERR and change
-nothing.
+nothing. A write that leaves byte 0 out changes neither register and answers
+OKAY.
 
 Core domain, chain N at base 0x0100 + 0x20 * N (answers SLVERR while the
-core is not running):
+core is not running). Offsets 0x18 and 0x1C answer DECERR, also while the
+core is not running.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +313,9 @@ core is not running):
      - sticky, write 1 to clear: [0] carrier_break, [1] first_misplaced,
        [2] ifft_last_early, [3] ifft_last_missing, [4] symbol_late (from
        release 1.1); read-only: [8] kernel_load_active, [9] pass_running,
-       [10] symbol_held, [11] chain_active
+       [10] symbol_held (the buffer holds a whole symbol, from the edge
+       that writes its sample 8191 until the drain has read its last word),
+       [11] chain_active
    * - 0x04
      - PASS_COUNT
      - RO
@@ -318,11 +323,13 @@ core is not running):
    * - 0x08
      - PASS_MAX
      - RO
-     - longest pass of that symbol, in core cycles
+     - longest pass of that symbol, in core cycles; 0 for a symbol without
+       a pass
    * - 0x0C
      - PASS_TOTAL
      - RO
-     - cycles from the start of its first pass to the end of its last
+     - cycles from the start of its first pass to the end of its last; 0
+       for a symbol without a pass
    * - 0x10
      - SYMBOLS
      - RO
@@ -406,9 +413,8 @@ The word at window offset 4j holds kernel value 2j in bits [15:0] and value
 2j + 1 in bits [31:16], each {Q[15:8], I[7:0]}. Reads are served while no
 pass runs. Writes are served while the chain's ``kernel_load_active`` is set.
 
-Any other address answers DECERR and changes nothing, also offsets 0x18 and
-0x1C of a chain block. Writes to read-only registers answer OKAY and change
-nothing. Address bits [1:0] and the protection inputs are ignored.
+Any other address answers DECERR and changes nothing. Writes to read-only
+registers answer OKAY and change nothing. Address bits [1:0] and the protection inputs are ignored.
 
 Where requests meet
 -------------------
@@ -476,10 +482,10 @@ Where requests meet
      - not accepted until the reset synchronizer releases, then served
        normally; registers hold their defaults
    * - fill that starts soon after ``fabric_rst_n`` rises
-     - the running tone-reservation settings apply if the fill's first
-       sample is taken before the tenth fabric edge after the rise, the
-       defaults if it is taken at the sixth core edge after that edge or
-       later
+     - the running tone-reservation settings apply to a fill that starts
+       before the tenth fabric edge after the rise, the defaults to one
+       that starts at the sixth core edge after that edge or later (a fill
+       starts as the specification defines under Late-symbol flag)
    * - core access in the first cycles after ``core_rst_n`` rises
      - SLVERR until the core-running level is seen by the fabric, then
        served

@@ -619,7 +619,9 @@ The drain sends samples 0 to 8191 with ``gi<N>_last`` on sample 8191. The
 buffer writes the next symbol once the drain has read the last word. The
 input skid buffer can take up to two samples of the next symbol right after
 a fill ends, and ``ifft<N>_ready`` is then low until the drain of the held
-symbol is complete.
+symbol is complete. A fill starts at the edge at which the buffer writes its
+sample 0. Samples that the skid buffer took wait until the drain has read
+the held symbol's last word.
 
 The IFFT ends each symbol with ``ifft<N>_last`` on sample 8191. An early
 last discards the samples taken so far, sets ``ifft_last_early`` and restarts
@@ -638,10 +640,11 @@ pending set.
 
 * Pilot settings (pattern, boost, chain enables). When a set lands, the core
   sets a switch subframe S one beyond the larger subframe count of the two
-  chains. Each chain applies the set at the first symbol of subframe S. A
-  chain that is enabled by the set holds ``cell<N>_ready`` low until chain 0
-  starts subframe S and then takes chain 0's count, so both chains change on
-  the same subframe.
+  chains. Each chain applies the set at the first symbol of subframe S.
+  Chain 1, when the set enables it, holds ``cell1_ready`` low until chain 0
+  takes the set (at chain 0's first cell of subframe S, or at once when
+  chain 0 is disabled) and then takes chain 0's count, so both chains change
+  on the same subframe.
 * A set that disables chain 1 needs no cell on chain 1. Chain 1 takes it at
   its own first cell of subframe S, which stays at the port, or at the first
   edge at which chain 0 has taken the set and chain 1 is not inside a
@@ -650,9 +653,10 @@ pending set.
   symbol after chain 0 has taken the set, so ``chain_active`` of chain 1
   falls and chain 0 goes on releasing by the SISO rule.
 * A set that disables chain 0 (CHAINS = 0) is taken at chain 0's first cell
-  of subframe S, which stays at the port, because only that cell marks the
-  end of subframe S - 1. Chain 0's subframe count is then S. Chain 1 takes
-  the set as above.
+  of subframe S once ``carrier0_ready`` is high, as for a symbol start. The
+  cell stays at the port, because only that cell marks the end of subframe
+  S - 1. Chain 0's subframe count is then S. Chain 1 takes the set as
+  above.
 * Cells that wait at a disabled chain's port are taken once a set enables
   the chain again, and the first of them that is marked first opens a
   subframe. The upstream of a disabled chain must therefore stop at a
@@ -679,7 +683,8 @@ bit. Once the running pass ends the chain starts no new pass, and the symbols
 that follow leave without tone reservation. Kernel writes are accepted only
 while the load state is active (status ``kernel_load_active``), on an enabled
 or a disabled chain alike. Software
-clears the bit after the last write, and passes resume at the next fill. A
+clears the bit after the last write, and passes resume at the first fill
+that starts (as defined under Late-symbol flag) after the bit is cleared. A
 kernel access while a pass runs answers SLVERR and changes nothing.
 
 Clocks, resets and modes
@@ -741,9 +746,9 @@ The default set leaves the fabric at the tenth fabric edge after
 the next seven the fabric waits with the core's acknowledge low, so that a
 late acknowledge of a transfer cut by the reset is never taken for the new
 one. The set lands at the core within five core edges after it leaves. A
-fill whose first sample is taken before that tenth fabric edge keeps the
-running tone-reservation settings, and one whose first sample is taken at
-the sixth core edge after it or later has the default settings. The core
+fill that starts (as defined under Late-symbol flag) before that tenth
+fabric edge keeps the running tone-reservation settings, and one that starts
+at the sixth core edge after it or later has the default settings. The core
 edges in between are left open.
 
 Floorplan
