@@ -375,5 +375,8 @@ What the chip must provide
   release, and the clock must run for that. In scan mode the synchronizers
   are bypassed and the pins reach the clears directly, so the tester releases
   them within one shift period, as the shift SDC bounds.
+  A core reset leaves the kernel as software wrote it, so software need not
+  load it again. A kernel write that the reset cuts answers SLVERR and must
+  be retried.
 * The IFFT's ready rule. ``carrier<N>_ready`` must stay high from a symbol's
   first carrier to its last, as described under Streams.

@@ -219,6 +219,10 @@ effect at B0's first cell on chain 0. x/y is the symbol on ``gi0`` and
      - A0/A0 A1/A1 A2/A2 -/A3 A4/A4 A5/A5
      - chain 0 keeps A2 and discards A3 up to its last, so chain 1's A3
        leaves alone
+   * - MIMO, chain 0's A2 and A3 both without ``ifft0_last``
+     - A0/A0 A1/A1 A2/A2 -/A3 A4/A4 A5/A5
+     - chain 0 keeps A2 and discards A3's 8,192 samples as a symbol of their
+       own, so chain 1's A3 leaves alone
 
 Every release carries one whole symbol, D holds for it, and L holds for
 every cell.
@@ -469,13 +473,19 @@ Where requests meet
    * - late strobe and a STATUS write clearing ``symbol_late`` at the same
        edge (release 1.1)
      - the bit stays set
-   * - ``carrier<N>_ready`` low inside a symbol
+   * - ``carrier<N>_ready`` low inside a symbol, from the edge that takes
+       carrier 0 to the edge that takes carrier 8191
      - stall without loss, ``carrier_break`` set
-   * - early ``ifft<N>_last``
-     - symbol discarded, ``ifft_last_early`` set, fill restarts
+   * - ``carrier<N>_ready`` low between symbols, with the next symbol's
+       carrier 0 waiting
+     - the symbol waits, ``carrier_break`` unchanged
+   * - early ``ifft<N>_last``, also one that the skid buffer takes while a
+       symbol is held
+     - symbol discarded at that edge, ``ifft_last_early`` set, fill restarts
    * - sample 8191 without ``ifft<N>_last``
-     - symbol kept, ``ifft_last_missing`` set, samples up to the next last
-       discarded
+     - symbol kept, ``ifft_last_missing`` set, the samples that follow
+       discarded up to and including the next last, or 8,192 of them when
+       none carries a last
    * - core-domain access while the core is in reset
      - SLVERR at once
    * - access in the first fabric cycle after ``fabric_rst_n`` rises

@@ -389,7 +389,11 @@ carriers that follow it, never the latency of an accepted cell.
 The IFFT must hold ``carrier<N>_ready`` high from a symbol's first carrier to
 its last. If it drops inside a symbol, the carrier stream stalls without loss
 and the sticky status bit ``carrier_break`` is set, since the latency of the
-cells in flight is then broken. A cell marked first in the middle of a
+cells in flight is then broken. A stall counts from the edge that takes the
+symbol's carrier 0 to the edge that takes its carrier 8191. Before carrier 0
+is taken no cell of the symbol is in flight, because positions 0 to 639 are
+zero, so the IFFT may hold ready low between symbols while the next
+symbol's carrier 0 waits at the port. A cell marked first in the middle of a
 symbol is used as an ordinary cell and sets ``first_misplaced``.
 
 Symbol buffer and kernel
@@ -557,10 +561,13 @@ each of these edges:
 * the edge that writes sample 8191, with or without ``ifft<N>_last``, which
   keeps the symbol;
 * the edge that takes an early ``ifft<N>_last``, which discards the samples
-  taken so far;
+  taken so far. This holds also while the buffer holds a symbol and the last
+  waits in the input skid buffer;
 * the edge that takes the ``ifft<N>_last`` that ends the samples discarded
-  after a missing last. These samples are treated as a symbol of their own,
-  because an IFFT that drops a last flag goes on with the next symbol.
+  after a missing last, or the edge that takes the 8,192nd of these samples
+  when none of them carries a last. These samples are treated as a symbol of
+  their own, because an IFFT that drops a last flag goes on with the next
+  symbol.
 
 A kept symbol holds its tag while it is in the buffer. A symbol that ends
 with the queue empty is untagged, which happens when the IFFT returns more
@@ -625,9 +632,12 @@ the held symbol's last word.
 
 The IFFT ends each symbol with ``ifft<N>_last`` on sample 8191. An early
 last discards the samples taken so far, sets ``ifft_last_early`` and restarts
-the fill at sample 0. Sample 8191 without last sets ``ifft_last_missing``,
-keeps the symbol, and discards the samples that follow up to and including
-the next last.
+the fill at sample 0. An early last that the skid buffer takes while a symbol
+is held ends its symbol at once, and only the samples after it wait for the
+drain. Sample 8191 without last sets ``ifft_last_missing``, keeps the symbol,
+and discards the samples that follow up to and including the next last, or
+8,192 of them when none carries a last. Such a run of 8,192 samples sets
+``ifft_last_missing`` again.
 
 Configuration
 -------------
@@ -712,7 +722,10 @@ timed. In ``scan_mode`` the reset synchronizers pass the reset pin, clock
 gates pass the clock on ``scan_en``, and every macro's A_MEN is held low.
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low, asserted asynchronously
-and released through ``reset_sync`` in their own domain.
+and released through ``reset_sync`` in their own domain. The kernel store is
+the exception: its macro input registers and its fetch sequence have no
+asynchronous clear and go idle on the core reset taken through a
+``sync_cell``, two core edges after it is asserted.
 
 Crossings. Configuration, kernel accesses and core status reads cross between
 the domains through four-phase request and acknowledge handshakes with two
@@ -732,7 +745,10 @@ The inserter then discards cells up to the next cell marked first, and the
 fill starts at sample 0 and discards a symbol whose last comes early, so both
 streams restart on a boundary. A symbol cut
 by the reset is not sent on, and ``gi<N>`` restarts with sample 0 of the next
-released symbol. The fabric side sees the core as not running through a
+released symbol. The kernel survives a core reset. The kernel macros' pins
+change only at core clock edges, so a reset ends a kernel access at an edge
+and changes no kernel word. A kernel write caught by the reset is written
+whole or not at all, and its retry after the SLVERR rewrites it. The fabric side sees the core as not running through a
 synchronized level, and register-bus accesses that need the core answer
 SLVERR at once in that time.
 
