@@ -46,7 +46,7 @@ ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk scripts/scan_flush.mk scripts/gating_ratio.mk scripts/power_shares.mk scripts/mutant_proofs.mk tests/pairing/pairing.mk \
-  tests/mutants/bench_pairing.mk
+  tests/mutants/bench_pairing.mk tests/kernel_reset/kernel_reset.mk
 include tests/trace/trace.mk
 
 export DESIGN PLATFORM_DIR

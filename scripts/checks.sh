@@ -52,6 +52,7 @@ step early make early
 step floorplan make check-floorplan
 step xcheck make xcheck
 step pairing make pairing
+step kernel-reset make kernel-reset
 
 # beside(name, pid): wait for a check that ran beside the steps, print its log and count it.
 beside() {
