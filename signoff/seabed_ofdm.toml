@@ -209,7 +209,7 @@ plusargs = ["+test=late_start", "+test=late_mimo", "+test=late_partner", "+test=
 name = "scan_link_cut"
 build = "sh tests/faults/cut_scan_link.sh build/seabed_ofdm/seabed_ofdm.v build/seabed_ofdm/reports/scan_chains.txt"
 command = "make scan-flush NETLIST=build/seabed_ofdm/seabed_ofdm.v THREADS=1"
-says = "chain 4: 863 flops, 927 bits checked, 444 wrong"
+says = "chain 4: 864 flops, 928 bits checked, 445 wrong"
 needs = ["build/seabed_ofdm/seabed_ofdm.v"]
 release = true
 
@@ -217,7 +217,7 @@ release = true
 name = "clock_gates_bypassed"
 build = "sh tests/faults/bypass_clock_gates.sh build/seabed_ofdm/seabed_ofdm.v"
 command = "make gating-ratio NETLIST=build/seabed_ofdm/seabed_ofdm.v THREADS=1"
-says = "FAIL  0 of 7403 flops behind a clock gate"
+says = "FAIL  0 of 7413 flops behind a clock gate"
 needs = ["build/seabed_ofdm/seabed_ofdm.v"]
 release = true
 
