@@ -1,6 +1,6 @@
 # SETTINGS
 TRACE_BUILD := build/trace
-TRACE_REF ?= 9a5cead
+TRACE_REF ?= 5558fce
 TRACE_RELEASE := 9a5cead
 TRACE_PATCH := tests/trace/lane_stage.patch
 TRACE_JOBS ?= 6
@@ -20,11 +20,15 @@ endif
 TRACE_BENCH_PLUSARGS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 TRACE_BENCH_RUNS := $(patsubst +test=%,%,$(TRACE_BENCH_PLUSARGS))
 TRACE_BENCH_FOLDER := bench/period_$(TRACE_PERIOD)
-TRACE_RUN_NAMES := $(addprefix bench:,$(TRACE_BENCH_RUNS)) $(addprefix pairing:,$(PAIRING_RUNS))
+# The pairing runs added with release 1.5 drive the defects that it mends, where release 1.4 differs
+# by design, so they are left out.
+TRACE_PAIRING_RUNS ?= $(filter-out skid_early_last_first skid_early_last_gap skid_early_last_second \
+  two_missing_lasts carrier_pause carrier_break_edges,$(PAIRING_RUNS))
+TRACE_RUN_NAMES := $(addprefix bench:,$(TRACE_BENCH_RUNS)) $(addprefix pairing:,$(TRACE_PAIRING_RUNS))
 
 # trace_runs(side folder)
 trace_runs = $(foreach run,$(TRACE_BENCH_RUNS),$(1)/$(TRACE_BENCH_FOLDER)/$(run).done) \
-             $(foreach run,$(PAIRING_RUNS),$(1)/pairing/runs/$(run).done)
+             $(foreach run,$(TRACE_PAIRING_RUNS),$(1)/pairing/runs/$(run).done)
 
 # SIDES
 TRACE_REFERENCE_COMMIT := $(shell git rev-parse --verify --quiet '$(TRACE_REF)^{commit}')
