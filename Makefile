@@ -24,6 +24,10 @@ else
   $(error GRADE is empty for the 85 MHz block or 100 for the 100 MHz grade, not $(GRADE))
 endif
 CONFIG := $(DESIGN)$(if $(GRADE),_$(GRADE))
+
+# Each grade's signal pins stay where its release 1.4 layout put them (flow/pins/, make pin-list).
+PIN_LIST := flow/pins/$(CONFIG).txt
+GRADE_SETTINGS += PIN_LIST=$(PIN_LIST)
 BUILD := build/$(CONFIG)
 CONSTRAINTS := constraints$(if $(GRADE),/$(CONFIG))
 SDC_FUNC := $(CONSTRAINTS)/func.sdc
@@ -101,7 +105,7 @@ endef
 
 $(eval $(call stage,1_floorplan,floorplan,$(NETLIST)))
 $(eval $(call stage,2_macros,macro_place,$(BUILD)/1_floorplan.odb))
-$(eval $(call stage,3_pins,pin_place,$(BUILD)/2_macros.odb))
+$(eval $(call stage,3_pins,pin_place,$(BUILD)/2_macros.odb,$(PIN_LIST)))
 $(eval $(call stage,4_scan_swap,scan_swap,$(BUILD)/3_pins.odb))
 $(eval $(call stage,5_grid,power_grid,$(BUILD)/4_scan_swap.odb))
 $(eval $(call stage,6_global_place,global_place,$(BUILD)/5_grid.odb,$(SDC_FILES)))
@@ -116,6 +120,17 @@ $(eval $(call stage,14_eco,eco,$(BUILD)/13_fill.odb,$(SDC_FILES) $(HOOKS)))
 $(eval $(call stage,final,final,$(BUILD)/14_eco.odb,$(SDC_FILES) $(HOOKS)))
 
 floorplan: $(BUILD)/5_grid.odb
+
+# PIN LIST
+# Written from the pin stage of a released layout: make pin-list PIN_SOURCE=DATABASE PIN_SOURCE_NAME=TEXT
+.PHONY: pin-list
+pin-list:
+	@test -f "$(PIN_SOURCE)" || { echo "PIN_SOURCE names no database"; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	STAGE=pin_list INPUT_DB=$(PIN_SOURCE) PIN_LIST_OUT=$(PIN_LIST) PIN_SOURCE_NAME="$(PIN_SOURCE_NAME)" \
+	  $(PNR) -log $(BUILD)/logs/pin_list.log flow/pin_list.tcl > /dev/null \
+	  || { tail -30 $(BUILD)/logs/pin_list.log; exit 1; }
+	@tail -1 $(BUILD)/logs/pin_list.log
 
 place: $(BUILD)/8_detail_place.odb report picture
 

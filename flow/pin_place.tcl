@@ -51,6 +51,29 @@ set_io_pin_constraint -region top:[span [expr {$gap_x0 + 5}] [expr {$gap_x1 - 5}
 set_io_pin_constraint -region bottom:[span [expr {$gap_x0 + 5}] [expr {$gap_x1 - 5}]] \
   -pin_names [get_ports {fabric_clk fabric_rst_n s_axi_* scan_*}]
 
-place_pins -hor_layers {Metal3} -ver_layers {Metal2 Metal4}
+# RELEASED PINS
+# A pin list from a released layout fixes every signal pin where that release put it, so the chip's
+# routing to the block stays valid. Without one the pin placer spreads each group in its stretch.
+if {$::env(PIN_LIST) eq ""} {
+  place_pins -hor_layers {Metal3} -ver_layers {Metal2 Metal4}
+} else {
+  set listed {}
+  set file [open $::env(PIN_LIST)]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer x0 y0 x1 y1
+    if {[[block] findBTerm $name] eq "NULL"} { error "pin list names $name, which the netlist lacks" }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    lappend listed $name
+  }
+  close $file
+  set missing {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed} { lappend missing [$bterm getName] }
+  }
+  if {[llength $missing]} { error "the pin list lacks [llength $missing] pins: [lrange $missing 0 9]" }
+  puts "[llength $listed] pins placed from $::env(PIN_LIST)"
+}
 
 save_stage
