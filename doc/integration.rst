@@ -80,8 +80,8 @@ Release 1.3 adds ``seabed_ofdm_100``, the same block with ``core_clk`` at
 100 MHz (specification, section Speed grade at 100 MHz). Its ports, pin
 edges and layers, outline, macro placement, power grid, register map and
 behaviour are the 85 MHz block's, while the pin positions along each edge
-come from its own synthesis (section Release 1.4 and what changed for the
-chip); ``fabric_clk`` stays at 42.5 MHz. What the chip sees differently:
+are the grade's own (section Release 1.5 and what changed for the chip);
+``fabric_clk`` stays at 42.5 MHz. What the chip sees differently:
 
 * The core-clock port budgets are 4.0 ns (cell, carrier, IFFT and the scan
   ports), 5.5 ns (guard interval) and 5.0 ns (strobe), counted from the mean
@@ -97,32 +97,29 @@ chip); ``fabric_clk`` stays at 42.5 MHz. What the chip sees differently:
   block's, whose top cell is also ``seabed_ofdm``. A chip takes one of the
   two.
 
-Release 1.4 and what changed for the chip
+Release 1.5 and what changed for the chip
 -----------------------------------------
 
-Release 1.4 is the same function in fewer cells at both grades: every port
-behaves as in 1.3 at every clock edge of the design's bench and pairing
-runs (run record ``area-2``), the register map is unchanged and ID still
-reads 0x5EB00102. The ports, the edge of each port group, the pin layers by
-edge, the outline, the macro placement and the supply straps are as
+Release 1.5 mends four defects of release 1.4 at both grades. The register
+map is unchanged and ID still reads 0x5EB00102. Every signal pin of each
+grade has the shape, layer and position of that grade's 1.4 abstract, since
+the pin stage places the pins from a list written from the 1.4 layout
+(``flow/pins/``). Release 1.4 had moved most pins inside their stretches
+against 1.2 and 1.3, so a chip routed to those abstracts must still be
+connected again (run record ``release-6``). Outline, macro placement and supply straps are as
 released. What the chip sees differently:
 
-* Pin positions. The pin placer spreads each port group along its stretch
-  of edge from the netlist it is given, so the positions inside each
-  stretch follow the new synthesis: against release 1.2, 377 of the 85 MHz
-  block's 401 signal pins moved along their edge (by 15 um at the median
-  and 131 um at most), and 51 of the north and south pins changed between
-  Metal2 and Metal4; against release 1.3, 383 of the grade's pins moved (at
-  most 134 um) and 52 changed layer. A chip routed to an earlier abstract
-  must be connected again from the 1.4 LEF (run record ``release-6``).
-* The 85 MHz block now clocks each SRAM about 1.0 ns ahead of its
-  read-capture registers at the slow corner, as the 100 MHz grade does;
-  inside the block only.
-* The final netlist holds 50,587 cells and the eight SRAMs at 85 MHz
-  (50,425 at 100 MHz), against 66,251 in 1.2, and full-load power from the
-  bench's activity is 26.0 mW (30.4 mW at 100 MHz) against 40.0 mW
-  (``doc/power.rst``). The Liberty views give the new clock-to-output
-  delays and pin loads.
+* An early ``ifft<N>_last`` that the input skid buffer takes while a symbol
+  is held ends its symbol at once, so the other chain's half of that
+  symbol leaves on time (specification, Symbol pairing).
+* The discard after a missing ``ifft<N>_last`` ends after 8,192 samples
+  when no last comes, so two symbols in a row without a last no longer put
+  the antennas a symbol apart.
+* ``carrier_break`` counts a stall of ``carrier<N>_ready`` only from the
+  edge that takes a symbol's carrier 0 to the edge that takes its carrier
+  8191, so the IFFT may hold ready low between symbols.
+* The kernel survives a core reset, which may be asserted at any time.
+* FIGURES_NETLIST
 
 Clocks and resets
 -----------------

@@ -808,11 +808,13 @@ the die.
 * The north gap holds ``core_clk``, ``core_rst_n`` and ``symbol_strobe``.
   The south gap holds the fabric clock and reset, AXI4-Lite and scan pins.
   West and east pins enter the centre channel, chain 0 in its north half.
-  These stretches are the pin plan. The pin placer spreads each group along
-  its stretch from the netlist it is given, so the positions inside a
-  stretch, and Metal2 or Metal4 on the north and south edges, follow each
-  synthesis: the two grades differ there, and so do releases 1.2 and 1.4
-  (run record ``release-6``).
+  These stretches are the pin plan. Release 1.4's pin placer spread each
+  group along its stretch from that release's netlist, so the positions
+  inside a stretch, and Metal2 or Metal4 on the north and south edges,
+  differ between the grades and from releases 1.2 and 1.3 (run record
+  ``release-6``). From release 1.5 the pin stage places each grade's pins
+  from the list written from its 1.4 layout (``flow/pins/``), so a new
+  synthesis no longer moves them.
 
 Clock, power and test structure
 -------------------------------
@@ -1138,3 +1140,10 @@ flops and the 3.02 mm2 of macros at 52 % (section Floorplan), and
   constraints and the pass timeline stay as released. Both grades are
   signed off at the release bars from a clean checkout (run records
   ``release-6``, ``macro-paths-1.4`` and ``drc-extra-5``).
+* Release 1.5 mends four defects of 1.4 in the RTL: an early last that the
+  input skid buffer takes while a symbol is held, two symbols in a row
+  without a last, ``carrier_break`` between symbols, and the kernel
+  macros' pins under a core reset (sections Symbol pairing, Late-symbol
+  flag, Cell to carrier and Clocks, resets and modes). The flow runs again
+  from synthesis at both grades, with every pin at its 1.4 position (run
+  record ``release-7``).
