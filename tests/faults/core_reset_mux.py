@@ -1,10 +1,11 @@
 """Find the core reset's scan bypass multiplexer in a netlist or a SPEF of this RTL.
 
-The multiplexer takes the output of the core reset synchronizer's second stage on A0 and feeds
-every clear of the core domain. It is found by that connection, not by its generated name, so
-the fault scripts serve any synthesis of the RTL.
+The multiplexer takes the output of the core reset synchronizer's second stage on A0, or on A1
+where synthesis swapped the inputs and inverted the select, and feeds every clear of the core
+domain. It is found by that connection, not by its generated name, so the fault scripts serve
+any synthesis of the RTL.
 
-    core_reset_mux.py netlist FILE.v   prints: instance A0-net X-net
+    core_reset_mux.py netlist FILE.v   prints: instance input-pin input-net X-net
     core_reset_mux.py spef FILE.spef   prints: the SPEF index of the net on X
 """
 import re
@@ -27,12 +28,12 @@ def from_netlist(path):
     if len(stage) != 1:
         sys.exit(f"{SECOND_STAGE} found {len(stage)} times in {path}")
     q = stage[0]["Q"]
-    muxes = [(name, pins) for master, name, pins in cells
-             if master.startswith("sg13g2_mux2_") and pins.get("A0") == q]
+    muxes = [(name, pin, pins) for master, name, pins in cells if master.startswith("sg13g2_mux2_")
+             for pin in ("A0", "A1") if pins.get(pin) == q]
     if len(muxes) != 1:
-        sys.exit(f"{len(muxes)} multiplexers take {q} on A0 in {path}")
-    name, pins = muxes[0]
-    print(name, q, pins["X"])
+        sys.exit(f"{len(muxes)} multiplexers take {q} on A0 or A1 in {path}")
+    name, pin, pins = muxes[0]
+    print(name, pin, q, pins["X"])
 
 
 def from_spef(path):
@@ -46,7 +47,7 @@ def from_spef(path):
     q_net = [body for body in bodies if re.search(rf"^\*I \*{stage}:Q O", body, re.M)]
     if len(q_net) != 1:
         sys.exit(f"the synchronizer's output is on {len(q_net)} nets in {path}")
-    muxes = re.findall(r"^\*I \*(\d+):A0 I \*D sg13g2_mux2_\w+", q_net[0], re.M)
+    muxes = re.findall(r"^\*I \*(\d+):A[01] I \*D sg13g2_mux2_\w+", q_net[0], re.M)
     if len(muxes) != 1:
         sys.exit(f"{len(muxes)} multiplexers take the synchronizer's output in {path}")
     x_net = [body for body in bodies if re.search(rf"^\*I \*{muxes[0]}:X O", body, re.M)]
