@@ -119,7 +119,11 @@ released. What the chip sees differently:
   edge that takes a symbol's carrier 0 to the edge that takes its carrier
   8191, so the IFFT may hold ready low between symbols.
 * The kernel survives a core reset, which may be asserted at any time.
-* FIGURES_NETLIST
+* The final netlist holds 50,777 cells and the eight SRAMs at 85 MHz
+  (50,537 at 100 MHz), against 50,587 and 50,425 in 1.4, and full-load
+  power from the bench's activity is 26.4 mW (30.6 mW at 100 MHz)
+  (``doc/power.rst``). The Liberty views give the new clock-to-output
+  delays and pin loads.
 
 Clocks and resets
 -----------------

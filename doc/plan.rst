@@ -66,70 +66,72 @@ function unchanged at every port (run records ``area-1`` and ``area-2``):
 synthesis turns register enables into clock gates, and each lane builds its
 kernel products into one sum, its power from ``s_sample`` and its SRAM
 write data from the sample pipeline. ``LANES`` stays 2, because the full
-load of MIMO with 16 passes needs the 4,200-cycle pass. Counts by unit at
-85 MHz, both chains together, buffers and ties aside (``make synth``):
+load of MIMO with 16 passes needs the 4,200-cycle pass. Release 1.5 adds
+the carrier window of each inserter and the reset synchronizer of each
+kernel store. Counts by unit at 85 MHz, both chains together, buffers and
+ties aside (``make synth``):
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Cells, 1.2
-     - Cells, 1.4
+     - Cells, 1.5
      - Flops, 1.2
-     - Flops, 1.4
+     - Flops, 1.5
    * - ``tr_lane``, four
      - 27,377
-     - 16,650
+     - 16,632
      - 2,864
      - 1,880
    * - ``correction_unit``, two
      - 6,851
-     - 5,988
+     - 5,986
      - 706
      - 706
    * - ``symbol_buffer``, two
      - 5,632
-     - 3,905
+     - 3,955
      - 1,690
      - 1,690
    * - ``pilot_inserter``, two
      - 3,789
-     - 3,211
+     - 3,224
      - 730
-     - 730
+     - 736
    * - ``kernel_store``, two
      - 2,887
-     - 2,114
+     - 2,130
      - 942
-     - 942
+     - 946
    * - ``pass_controller``, two
      - 2,471
-     - 1,838
+     - 1,834
      - 638
      - 638
    * - ``tag_queue``, two
      - 295
-     - 192
+     - 195
      - 76
      - 76
    * - ``config_sync``, ``core_regs``, ``config_regs``, ``axi_lite_slave``
      - 2,514
-     - 2,245
+     - 2,238
      - 728
      - 728
    * - chain gate control, top, gates and synchronizers
      - 1,112
-     - 1,086
+     - 1,080
      - 13
      - 13
    * - total
      - 52,928
-     - 37,229
+     - 37,274
      - 8,387
-     - 7,403
+     - 7,413
 
-Synthesis adds 2,871 buffers (4,728 in 1.2), and the tree and repairs
-bring the placed standard cells to 50,586 (66,740).
+Synthesis adds 2,955 buffers (4,728 in 1.2), and the tree and repairs
+bring the placed standard cells to 50,777 (66,740).
 
 Number formats and rounding
 ---------------------------

@@ -1,13 +1,13 @@
 Seabed-OFDM power note
 ======================
 
-Release 1.4 of Seabed-OFDM draws 26.0 mW in its standard cells at full load
+Release 1.5 of Seabed-OFDM draws 26.4 mW in its standard cells at full load
 (MIMO, 16 passes a symbol) and 23.5 mW more in its eight SRAMs, at the
-typical corner (1.20 V, 25 C) and 85 MHz, and 30.4 mW and 27.6 mW at
-100 MHz. With no symbols it draws 0.33 mW, 1.3 % of full load (1.2 % at
-100 MHz), and SISO with four passes draws 23.5 % (23.7 %). The requirement
-allows 15 % and 40 %, standard cells only. Releases 1.2 and 1.3 drew 40.0
-and 46.6 mW at full load.
+typical corner (1.20 V, 25 C) and 85 MHz, and 30.6 mW and 27.6 mW at
+100 MHz. With no symbols it draws 0.28 mW, 1.1 % of full load (1.1 % at
+100 MHz), and SISO with four passes draws 24.2 % (23.1 %). The requirement
+allows 15 % and 40 %, standard cells only. Release 1.4 drew 26.0 and
+30.4 mW at full load, and releases 1.2 and 1.3 drew 40.0 and 46.6 mW.
 
 How it is measured
 ------------------
@@ -41,10 +41,10 @@ typical SRAM model and is given apart.
 Results
 -------
 
-Release 1.4, from ``make signoff`` and ``make GRADE=100 signoff`` on the
-final routed netlists (run record ``area-2``), 100 % of the cells' pins
-annotated in each run. The clean checkout's runs of the release gave the
-same figures on byte-equal netlists (run record ``release-6``). At 85 MHz:
+Release 1.5, from ``make signoff SIGNOFF_FLAGS=--release`` and ``make
+GRADE=100 signoff SIGNOFF_FLAGS=--release`` on the final routed netlists of
+a clean checkout (run record ``release-7``), 100 % of the cells' pins
+annotated in each run. At 85 MHz:
 
 .. list-table::
    :header-rows: 1
@@ -57,24 +57,24 @@ same figures on byte-equal netlists (run record ``release-6``). At 85 MHz:
      - Share of full load
      - SRAMs mW
    * - idle
-     - 0.250
+     - 0.197
      - 0.076
      - 0.005
-     - 0.331
-     - 1.3 %
+     - 0.278
+     - 1.1 %
      - 0.010
    * - SISO, four passes
-     - 2.74
-     - 2.64
+     - 2.98
+     - 2.67
      - 0.73
-     - 6.11
-     - 23.5 %
+     - 6.38
+     - 24.2 %
      - 1.48
    * - full load
-     - 9.11
-     - 12.00
-     - 4.86
-     - 25.97
+     - 9.34
+     - 12.10
+     - 4.91
+     - 26.35
      - 100 %
      - 23.50
 
@@ -91,33 +91,33 @@ At 100 MHz:
      - Share of full load
      - SRAMs mW
    * - idle
-     - 0.264
+     - 0.255
      - 0.085
      - 0.005
-     - 0.354
-     - 1.2 %
+     - 0.345
+     - 1.1 %
      - 0.010
    * - SISO, four passes
-     - 3.27
-     - 3.12
-     - 0.81
-     - 7.20
-     - 23.7 %
+     - 3.08
+     - 3.14
+     - 0.84
+     - 7.06
+     - 23.1 %
      - 1.74
    * - full load
      - 10.60
-     - 14.20
-     - 5.55
-     - 30.35
+     - 14.30
+     - 5.66
+     - 30.56
      - 100 %
      - 27.60
 
-Against 1.2 the sequential power at full load falls from 23.0 to 12.0 mW,
-since the clock gates that synthesis now infers hold still the registers of
-every stage that no sample reaches, and 984 fewer flops switch. The clock
-tree stays near 9 mW with 2.3 times as many buffers behind the new gates.
-The idle share rises from 0.8 to 1.3 % because full load falls much more
-than the idle power.
+Against 1.4 full load rises by 0.4 mW at 85 MHz and 0.2 mW at 100 MHz, on a
+new placement with ten more flops. The idle power at 85 MHz falls from
+0.331 to 0.278 mW in the clock tree of the new placement. Against 1.2 the
+sequential power at full load falls from 23.0 to 12.1 mW, since the clock
+gates that synthesis infers from release 1.4 on hold still the registers
+of every stage that no sample reaches, and 974 fewer flops switch.
 
 Release 1.2 and the 1.3 grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
