@@ -46,3 +46,5 @@ area-2-85,signoff,2.297,0,0.067,0,0,3911903,50586
 area-2-100,signoff,0.599,0,0.077,0,0,3910833,50424
 release-6-85,signoff,2.297,0,0.067,0,0,3911903,50586
 release-6-100,signoff,0.599,0,0.077,0,0,3910833,50424
+release-7-85,signoff,2.313,0,0.067,0,0,3915490,50777
+release-7-100,signoff,0.631,0,0.042,0,0,3911812,50535
