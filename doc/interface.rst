@@ -156,7 +156,9 @@ leaves. A SISO symbol leaves on the first strobe after its arrival. The two
 halves of a MIMO symbol leave on the same strobe, the first after the later
 half arrived, and the chains pair on which symbol each buffer holds (the
 specification, Symbol pairing). A half whose partner was discarded or never
-sent leaves alone on the first strobe after its arrival. The table gives the
+sent leaves alone on the first strobe after its arrival at which the other
+chain has ended that symbol or a later one, or is disabled with nothing
+outstanding. The table gives the
 outcome for each case, with an upstream that runs one symbol ahead of the
 buffer: each symbol's first cell comes 5,000 edges before the strobe that
 releases the symbol ahead of it, and the IFFT offers a symbol's samples 64
@@ -261,8 +263,8 @@ Fabric domain (always served):
      - RW
      - 0
      - write [0] = 1 commits the pending set; read [0] commit in flight,
-       from the commit until the core has received the set, also while that
-       set then waits for the other chain's take; [1] core running
+       from the commit until the core has received the set (clear while
+       that set then waits for the other chain's take); [1] core running
    * - 0x0010
      - PILOT
      - RW

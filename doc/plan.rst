@@ -601,8 +601,9 @@ Otherwise the symbol waits for a later strobe. A MIMO symbol therefore leaves
 on the first strobe after the later of its two halves arrived, and both
 halves leave together. A half whose partner was discarded (early or missing
 last) or was never sent (chain 1 stopped before that symbol) leaves alone on
-the first strobe after its arrival, and the chains pair on the same number
-again from the next symbol on.
+the first strobe after its arrival at which the other chain has ended that
+symbol or a later one, or is disabled with nothing outstanding, and the
+chains pair on the same number again from the next symbol on.
 
 The rule changes neither L nor D, since it decides only which strobe
 releases a symbol.
